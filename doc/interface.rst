@@ -1,0 +1,249 @@
+=====================================
+Abashiri-PEA Interface
+=====================================
+
+1 Tile Ports
+============
+
+All stream ports follow AXI4-Stream and the register port follows AXI4-Lite. A
+transfer takes place on a rising clock edge at which valid and ready are both
+high. Every port refuses transfers while the logic behind it is in reset:
+ready and valid outputs of the ``clk`` domain are low while ``rst_n`` is low
+and for the synchronizer and pipeline cycles after its release, and those of
+the ``axil_clk`` domain likewise for ``axil_rst_n``.
+
+The tile has the ports below.
+
+=====================  =====  =====  ========  ============================================
+Port                   Dir    Width  Clock     Function
+=====================  =====  =====  ========  ============================================
+``clk``                in     1      \-        core clock
+``rst_n``              in     1      async     core reset, active low
+``axil_clk``           in     1      \-        register clock, ``clk`` divided by two
+``axil_rst_n``         in     1      async     register reset, active low
+``west_tdata``         in     128    clk       sixteen INT8 activations, byte ``i`` channel ``i``
+``west_tvalid``        in     1      clk
+``west_tready``        out    1      clk
+``west_tlast``         in     1      clk       last beat of a frame (layer input)
+``east_pass_tdata``    out    128    clk       forwarded ``west_tdata``
+``east_pass_tvalid``   out    1      clk
+``east_pass_tready``   in     1      clk
+``east_pass_tlast``    out    1      clk       forwarded ``west_tlast``
+``east_res_tdata``     out    128    clk       output line, byte ``k`` channel ``k`` of its line
+``east_res_tuser``     out    16     clk       nonzero bitmap of the line
+``east_res_tvalid``    out    1      clk
+``east_res_tready``    in     1      clk
+``east_res_tlast``     out    1      clk       last line of a staging bank
+``load_tdata``         in     64     clk       template, filter or table beat
+``load_tdest``         in     2      clk       target
+``load_tvalid``        in     1      clk
+``load_tready``        out    1      clk
+``load_tlast``         in     1      clk       last beat of an item
+``s_axil_awaddr``      in     8      axil_clk  write address (byte)
+``s_axil_awvalid``     in     1      axil_clk
+``s_axil_awready``     out    1      axil_clk
+``s_axil_wdata``       in     32     axil_clk
+``s_axil_wstrb``       in     4      axil_clk  byte enables
+``s_axil_wvalid``      in     1      axil_clk
+``s_axil_wready``      out    1      axil_clk
+``s_axil_bresp``       out    2      axil_clk  always OKAY
+``s_axil_bvalid``      out    1      axil_clk
+``s_axil_bready``      in     1      axil_clk
+``s_axil_araddr``      in     8      axil_clk  read address (byte)
+``s_axil_arvalid``     in     1      axil_clk
+``s_axil_arready``     out    1      axil_clk
+``s_axil_rdata``       out    32     axil_clk
+``s_axil_rresp``       out    2      axil_clk  always OKAY
+``s_axil_rvalid``      out    1      axil_clk
+``s_axil_rready``      in     1      axil_clk
+``scan_en``            in     1      \-        0 in ``func``, 1 in ``shift``
+``scan_in``            in     12     clk       chain inputs, see section 4
+``scan_out``           out    12     clk       chain outputs
+=====================  =====  =====  ========  ============================================
+
+2 Registers
+===========
+
+2.1 Access
+----------
+
+The register port accepts a write when both ``s_axil_awvalid`` and
+``s_axil_wvalid`` are high and no write response is waiting, and then raises
+``s_axil_bvalid``. It accepts a read when no read response is waiting, and the
+read data is the register's value in the cycle of the address handshake. A
+write and a read of one register in the same cycle therefore read the old
+value. Bytes are written as ``s_axil_wstrb`` enables them. Unused addresses
+read 0 and ignore writes. Every response is OKAY.
+
+2.2 Map
+-------
+
+The register map is below. Offsets are byte addresses. Core status registers
+count in the ``clk`` domain and are read without synchronizers.
+
+======  ===============  ====  =======  ===========================================================
+Offset  Name             Type  Reset    Fields
+======  ===============  ====  =======  ===========================================================
+0x00    ``CTRL``         RW    0        [0] ``COMMIT``: write 1 to set, reads 1 until the core takes
+                                        the settings; [1] ``CLEAR``: write 1 to clear ``COUNT0`` to
+                                        ``COUNT3`` and ``DROPS``, reads 0
+0x04    ``LAYER``        RW    0        [3:0] ``WIDTH_M1`` (W - 1); [7:4] ``HEIGHT_M1`` (H - 1);
+                                        [8] ``KERNEL3``; [9] ``RELU``; [13:10] ``GROUPS_M1``;
+                                        [18:14] ``TLEN_M1`` (template words per pass - 1)
+0x08    ``STATUS``       RO    0        [0] ``LAYER_BUSY``; [1] ``BANK0_FULL``; [2] ``BANK1_FULL``;
+                                        [3] ``TEMPLATE_READY``; [4] ``TABLE_READY``;
+                                        [5] ``FILL_COMPLETE``; [6] ``WEST_SKIP``; [7] ``LOAD_SKIP``
+0x0C    ``DROPS``        RO    0        [15:0] banks dropped
+0x10    ``PERF_CYCLES``  RO    0        cycles of the last performance window
+0x14    ``PERF_MACS``    RO    0        MACs of the last performance window
+0x18    ``PERF_STARVE``  RO    0        starved lane cycles of the last window
+0x1C    ``PERF_OFFER``   RO    0        drain cycles with all four queues holding a result
+0x20    ``PERF_QUAD``    RO    0        drain cycles in which four results were taken
+0x24    ``COUNT0``       RO    0        [15:0] nonzero weights given to column 0 (0x28, 0x2C, 0x30
+                                        for columns 1 to 3)
+0x34    ``FMAP``         RO    0        [2k+1:2k] column of filter ``k`` of the last complete set
+0x38    ``DEAL0``        RO    0        [4r+3:4r] output row of PE row ``r`` in dealing group 0;
+                                        [16+r] PE row ``r`` has a row (0x3C, 0x40, 0x44 for groups 1
+                                        to 3)
+0x48    ``ROWLAST0``     RO    0        last MAC cycle of PE row 0 (0x4C, 0x50, 0x54 for rows 1 to 3)
+0x58    ``LAYERS``       RO    0        [15:0] layers started
+0x7C    ``ID``           RO    \-       0x50454100 + ``LANES``
+======  ===============  ====  =======  ===========================================================
+
+``PERF_*`` and ``ROWLAST*`` are cleared when a layer starts and hold their
+values after its window closes. ``STARVE``, ``OFFER`` and ``QUAD`` count only
+inside the window.
+
+3 Outcomes of Meeting Requests
+==============================
+
+Where two requests can meet on one address or resource, the outcome is as
+below.
+
+=================================================  ==========================================================
+Case                                               Outcome
+=================================================  ==========================================================
+AXI4-Lite write and read of one register in        The read returns the value before the write.
+the same cycle
+``COMMIT`` set in the cycle a bank completes       The layer starts in a later cycle on that bank, because the
+                                                   start condition is taken from registered state.
+``COMMIT`` set while a layer runs                  It stays set and starts the next layer once the running
+                                                   layer has broadcast its last word.
+``COMMIT`` and ``axil_rst_n`` in the same cycle    ``COMMIT`` is cleared.
+Filter beat for a complete fill-side set           Held (``load_tready`` low) until the next group swaps the
+                                                   set in.
+Template or table beat while a layer runs          Held until the layer has broadcast its last word and the
+                                                   drain has read its last scale words.
+Load beat in the first cycle after a reset         Refused until ``load_tready`` rises, then dropped up to the
+                                                   next ``load_tlast``.
+Both banks full and a west beat                    Refused (``west_tready`` low) until a bank is freed.
+West beat in the first cycle after a reset         Refused until ``west_tready`` rises, then forwarded east
+                                                   and not stored up to the next ``west_tlast``.
+Scale store write while the drain reads it         The drain's read goes first, and the write waits in the
+                                                   drain's write queue.
+Result for a partial-sum address still occupied    The lane waits until the result arbiter has read it.
+=================================================  ==========================================================
+
+4 Scan Chains
+=============
+
+The twelve chains are listed below. ``scan_in`` and ``scan_out`` bits stand
+on the south edge in this order.
+
+=====  ======================  ==========
+Bits   Level                   Clock
+=====  ======================  ==========
+0, 1   column 0                clk
+2, 3   column 1                clk
+4, 5   column 2                clk
+6, 7   column 3                clk
+8, 9   drain                   clk
+10     top                     clk
+11     top                     axil_clk
+=====  ======================  ==========
+
+5 Partition Ports
+=================
+
+5.1 PE column
+-------------
+
+Every input of a partition is registered inside it and every output is driven
+from a register. ``rst_n`` of a partition is the synchronized core reset,
+sampled synchronously. Credits are one-cycle pulses, one for each entry freed.
+The PE column has the ports below.
+
+=================  =====  ==============  ==============================================================
+Port               Dir    Width           Function
+=================  =====  ==============  ==============================================================
+``clk``            in     1               core clock
+``rst_n``          in     1               synchronous reset, active low
+``scan_en``        in     1               scan enable
+``scan_in``        in     2               chain inputs
+``scan_out``       out    2               chain outputs
+``cfg_kernel3``    in     1               3 x 3 kernel, static during a layer
+``cfg_width_m1``   in     4               W - 1, static during a layer
+``grp_start``      in     1               pulse: swap weight sides and load the weight buffer
+``grp_loaded``     out    1               pulse: weight buffer loaded
+``wt_wr_valid``    in     1               fill-side weight store write
+``wt_wr_addr``     in     8               ``lane * 32 + beat``
+``wt_wr_data``     in     64              eight weights
+``tpl_valid``      in     1               template word
+``tpl_word``       in     64              eight taps
+``tpl_end``        in     1               last word of a pass
+``tpl_credit``     out    1               template queue entry freed (queue of 8 words)
+``row_valid``      in     4               row bus beat, bit ``r`` for PE row ``r``
+``row_data``       in     128             ``[32r+31:32r]`` four activation bytes
+``row_bitmap``     in     16              ``[4r+3:4r]`` their nonzero bits
+``row_first``      in     4               first beat of an output row
+``row_y``          in     16              ``[4r+3:4r]`` output row number, with ``row_first``
+``row_null``       in     4               null row, with ``row_first``
+``row_credit``     out    4               pixel queue entry freed (queue of 8 beats for each PE)
+``res_valid``      out    1               result
+``res_sum``        out    32              32-bit sum
+``res_lane``       out    2               lane
+``res_pos``        out    8               position ``y * W + x``
+``res_credit``     in     1               drain queue entry freed (queue of 4)
+``perf_issue``     out    ``4 * LANES``   ``[r * LANES + l]`` lane ``l`` of PE ``r`` issued a MAC
+``perf_starve``    out    ``4 * LANES``   the same lane was starved
+``idle``           out    1               template queue, windows and lanes empty
+=================  =====  ==============  ==============================================================
+
+5.2 Drain
+---------
+
+The drain has the ports below.
+
+=================  =====  ===================  =========================================================
+Port               Dir    Width                Function
+=================  =====  ===================  =========================================================
+``clk``            in     1                    core clock
+``rst_n``          in     1                    synchronous reset, active low
+``scan_en``        in     1                    scan enable
+``scan_in``        in     2                    chain inputs
+``scan_out``       out    2                    chain outputs
+``desc_valid``     in     1                    group descriptor
+``desc_group``     in     4                    group number ``g``
+``desc_positions`` in     9                    ``H * W``
+``desc_relu``      in     1                    ReLU on
+``desc_last``      in     1                    last group of the layer
+``desc_map``       in     ``16 * LANES``       ``[4(c * LANES + l) + 3 : 4(c * LANES + l)]`` filter of
+                                               column ``c`` lane ``l``
+``desc_credit``    out    1                    descriptor slot freed (two slots)
+``sb_wr_valid``    in     1                    scale store write
+``sb_wr_addr``     in     8                    channel
+``sb_wr_data``     in     64                   scale and bias word
+``sb_wr_credit``   out    1                    write queue entry freed (two entries)
+``res_valid``      in     4                    result of column ``c`` at bit ``c``
+``res_sum``        in     128                  ``[32c+31:32c]``
+``res_lane``       in     8                    ``[2c+1:2c]``
+``res_pos``        in     32                   ``[8c+7:8c]``
+``res_credit``     out    4                    queue entry freed, one for each column
+``out_tvalid``     out    1                    output line
+``out_tready``     in     1                    from a register in the top's east strip
+``out_tdata``      out    128                  line
+``out_tuser``      out    16                   bitmap
+``out_tlast``      out    1                    last line of a bank
+``perf_offer``     out    1                    all four queues hold a result
+``perf_quad``      out    1                    four results taken
+=================  =====  ===================  =========================================================

@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py
+# Writes the test case folders under tests/cases
+# ----------------------------------------------------------------------
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import pea_model as model
+
+CASES_DIR = model.REPO / "tests" / "cases"
+
+
+@dataclass
+class LayerSpec:
+    settings: model.Settings
+    template: list
+    filters: list
+    frames: list
+    table: list = None
+    bias_range: int = 16
+
+
+# ----------------------------------------------------------------------
+# Random data
+# ----------------------------------------------------------------------
+
+def nonzero_byte(rng, low=-128, high=127):
+    while True:
+        value = rng.randint(low, high)
+        if value:
+            return value
+
+
+def random_pixels(rng, count, density, low=-128, high=127):
+    pixels = []
+    for _ in range(count):
+        pixel = []
+        for _ in range(model.CHANNELS):
+            if rng.random() < density:
+                pixel.append(nonzero_byte(rng, low, high))
+            else:
+                pixel.append(0)
+        pixels.append(pixel)
+    return pixels
+
+
+def random_filter(rng, taps, nonzero, low=-128, high=127):
+    weights = [0] * taps
+    for tap in rng.sample(range(taps), nonzero):
+        weights[tap] = nonzero_byte(rng, low, high)
+    return weights
+
+
+def filter_taps(settings):
+    return model.CHANNELS * settings.kernel * settings.kernel
+
+
+# ----------------------------------------------------------------------
+# Scale and bias table
+# ----------------------------------------------------------------------
+
+def fit_scale(sums, target):
+    """Scale and shift that map the 95th percentile of |sum| to target."""
+    magnitudes = sorted(abs(total) for total in sums)
+    reference = magnitudes[int(0.95 * (len(magnitudes) - 1))] if magnitudes else 0
+    if reference == 0:
+        return 1, 0
+    shift = 20
+    scale = round(target * (1 << shift) / reference)
+    while scale > 0xFFFF and shift > 0:
+        shift -= 1
+        scale = round(target * (1 << shift) / reference)
+    return max(1, min(0xFFFF, scale)), shift
+
+
+def choose_table(rng, run, group, bias_range):
+    """One word for each channel, chosen so that the outputs of the
+    layer span the INT8 range and saturate for the largest sums."""
+    table = []
+    for group_index, group_sums in enumerate(run.sums):
+        for filter_index in range(group):
+            sums = [position_sums[filter_index] for position_sums in group_sums]
+            scale, shift = fit_scale(sums, 140)
+            bias = rng.randint(-bias_range, bias_range)
+            table.append(model.scale_word(scale, shift, bias))
+    return table
+
+
+# ----------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------
+
+def west_beats(layers):
+    beats = []
+    for layer in layers:
+        for frame in layer.frames:
+            for index, pixel in enumerate(frame):
+                beats.append((pixel, index == len(frame) - 1))
+    return beats
+
+
+def item_beats(dest, words):
+    return [(dest, index == len(words) - 1, word) for index, word in enumerate(words)]
+
+
+def load_beats(layers, tables):
+    beats = []
+    for layer, table in zip(layers, tables):
+        beats.extend(item_beats(model.DEST_TEMPLATE, layer.template))
+        beats.extend(item_beats(model.DEST_TABLE, table))
+        for weights in layer.filters:
+            words = [model.pack_bytes(weights[index:index + 8])
+                     for index in range(0, len(weights), 8)]
+            beats.extend(item_beats(model.DEST_FILTER, words))
+    return beats
+
+
+def build(name, layers, lanes, seed, out_dir):
+    rng = random.Random(seed + 1000)
+    group = model.PE_ROWS * lanes
+    registers = [layer.settings.register() for layer in layers]
+    west = west_beats(layers)
+
+    # Sums first, then the tables that fit them
+    blank = [[0] * (layer.settings.groups * group) for layer in layers]
+    first = model.simulate(registers, west, load_beats(layers, blank), lanes)
+    tables = []
+    for layer, run in zip(layers, first.layers):
+        if layer.table is None:
+            tables.append(choose_table(rng, run, group, layer.bias_range))
+        else:
+            tables.append(layer.table)
+
+    load = load_beats(layers, tables)
+    result = model.simulate(registers, west, load, lanes)
+    model.write_case(out_dir / name, registers, west, load, result, len(tables[0]))
+    return result
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def standard_layer(rng, lanes, width, height, groups, relu, density, nonzero,
+                   kernel3=True, frames=None):
+    settings = model.Settings(width=width, height=height, kernel3=kernel3, relu=relu,
+                              groups=groups, tlen=2 * (9 if kernel3 else 1))
+    taps = filter_taps(settings)
+    count = groups * model.PE_ROWS * lanes
+    filters = [random_filter(rng, taps, nonzero) for _ in range(count)]
+    if frames is None:
+        frames = [random_pixels(rng, width * height, density)]
+    return LayerSpec(settings=settings, template=model.standard_template(kernel3),
+                     filters=filters, frames=frames)
+
+
+def case_sustained(rng, lanes):
+    return [standard_layer(rng, lanes, 16, 16, 2, True, 0.5, 50)]
+
+
+def case_small(rng, lanes):
+    return [standard_layer(rng, lanes, 4, 4, 1, False, 1.0, 144)]
+
+
+def case_r2_skew(rng, lanes):
+    layer = standard_layer(rng, lanes, 8, 16, 1, True, 0.5, 50)
+    dense = random_pixels(rng, 4 * 8, 0.9)
+    sparse = random_pixels(rng, 12 * 8, 0.3)
+    layer.frames = [dense + sparse]
+    return [layer]
+
+
+def case_r3_counts(rng, lanes):
+    layer = standard_layer(rng, lanes, 8, 8, 1, True, 0.5, 20)
+    heavy = model.PE_ROWS * lanes // 8
+    for index in range(heavy):
+        layer.filters[index] = random_filter(rng, 144, 60)
+    return [layer]
+
+
+def case_r5_dense1x1(rng, lanes):
+    return [standard_layer(rng, lanes, 16, 16, 2, False, 1.0, 16, kernel3=False)]
+
+
+def case_r9_zero(rng, lanes):
+    """An all-zero bank, then a random bank, each with four all-zero
+    filters ahead of the others. The random layer comes last so that its
+    performance window holds MACs."""
+    layers = []
+    for frame_density in (0.0, 0.5):
+        layer = standard_layer(rng, lanes, 8, 8, 1, frame_density > 0, frame_density, 50)
+        for index in range(4):
+            layer.filters[index] = [0] * 144
+        layers.append(layer)
+    layers[0].bias_range = 100
+    return layers
+
+
+SAT_TABLE = [
+    (1,     0,  0),
+    (3,     2,  0),
+    (65535, 31, 0),
+    (200,   9,  10),
+    (1,     1,  0),
+    (2,     2,  0),
+    (3,     3,  -5),
+    (1,     1,  120),
+    (1,     1,  -120),
+    (5,     4,  0),
+    (1,     0,  100),
+    (7,     1,  -60),
+    (1,     2,  0),
+    (1,     1,  127),
+    (1,     1,  -128),
+    (9,     3,  3),
+]
+
+
+def case_sat(rng, lanes):
+    group = model.PE_ROWS * lanes
+    groups = model.CHANNELS // group
+    settings = model.Settings(width=4, height=4, kernel3=True, relu=False,
+                              groups=groups, tlen=18)
+    filters = []
+    for index in range(model.CHANNELS):
+        if index < 4:
+            filters.append(random_filter(rng, 144, 100))
+        else:
+            filters.append(random_filter(rng, 144, 100, -3, 3))
+    table = [model.scale_word(*entry) for entry in SAT_TABLE]
+    frames = [random_pixels(rng, 16, 0.8, -6, 6)]
+    return [LayerSpec(settings=settings, template=model.standard_template(True),
+                      filters=filters, frames=frames, table=table)]
+
+
+def shuffled_1x1_template():
+    """Taps 0 to 15 out of order, then null taps and two taps whose
+    kernel position lies outside a 1 x 1 kernel."""
+    first = [0, 9, 2, 11, 4, 13, 6, 15]
+    second = [8, 1, 10, 3, 12, 5, 14, 7]
+    third = [model.NULL_TAP, 17, model.NULL_TAP, 19, model.NULL_TAP,
+             model.NULL_TAP, model.NULL_TAP, model.NULL_TAP]
+    return [model.taps_word(taps) for taps in (first, second, third)]
+
+
+def case_two_layers(rng, lanes):
+    first = standard_layer(rng, lanes, 8, 8, 2, True, 0.5, 50)
+    second = standard_layer(rng, lanes, 8, 8, 1, False, 0.7, 12, kernel3=False)
+    second.template = shuffled_1x1_template()
+    second.settings = model.Settings(width=8, height=8, kernel3=False, relu=False,
+                                     groups=1, tlen=3)
+    return [first, second]
+
+
+def case_bad_frame(rng, lanes):
+    layer = standard_layer(rng, lanes, 4, 4, 1, True, 0.6, 80)
+    short = random_pixels(rng, 15, 0.6)
+    layer.frames.insert(0, short)
+    return [layer]
+
+
+CASES = [
+    ("sustained",   case_sustained),
+    ("small",       case_small),
+    ("r2_skew",     case_r2_skew),
+    ("r3_counts",   case_r3_counts),
+    ("r5_dense1x1", case_r5_dense1x1),
+    ("r9_zero",     case_r9_zero),
+    ("sat",         case_sat),
+    ("two_layers",  case_two_layers),
+    ("bad_frame",   case_bad_frame),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test case folders.")
+    parser.add_argument("--lanes", type=int, default=None,
+                        help="MAC lanes for each PE (default: the package value)")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--estimate", action="store_true",
+                        help="also print the cycle estimate of each layer")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    args = parser.parse_args()
+
+    lanes = model.check_lanes(args.lanes or model.package_lanes())
+    selected = args.cases or [name for name, _ in CASES]
+    for seed, (name, builder) in enumerate(CASES):
+        if name not in selected:
+            continue
+        rng = random.Random(seed)
+        result = build(name, builder(rng, lanes), lanes, seed, args.out)
+        macs = sum(run.macs for run in result.layers)
+        print(f"{name:12s} lines {len(result.lines_base):5d}  macs {macs:7d}  "
+              f"drops {result.drops}")
+        if args.estimate:
+            for index, run in enumerate(result.layers):
+                estimate = model.estimate_cycles(run, lanes)
+                print(f"{'':12s} layer {index + 1} estimate: cycles {estimate.cycles:6d}  "
+                      f"lane busy {100 * estimate.busy:5.1f}%  "
+                      f"starved {estimate.starved:6d}  row last {estimate.row_last}")
+
+
+if __name__ == "__main__":
+    main()

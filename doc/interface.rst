@@ -67,13 +67,17 @@ Port                   Dir    Width  Clock     Function
 2.1 Access
 ----------
 
-The register port accepts a write when both ``s_axil_awvalid`` and
-``s_axil_wvalid`` are high and no write response is waiting, and then raises
-``s_axil_bvalid``. It accepts a read when no read response is waiting, and the
+The register port accepts a write in the cycle after both
+``s_axil_awvalid`` and ``s_axil_wvalid`` are seen high while no write response
+is waiting (``s_axil_awready`` and ``s_axil_wready`` rise together for one
+cycle), and then raises ``s_axil_bvalid``. The ready signals come from
+registers, because the port budgets leave no room for a path from valid to
+ready. It accepts a read when no read response is waiting, and the
 read data is the register's value in the cycle of the address handshake. A
 write and a read of one register in the same cycle therefore read the old
 value. Bytes are written as ``s_axil_wstrb`` enables them. Unused addresses
-read 0 and ignore writes. Every response is OKAY.
+and unused bits read 0 and ignore writes. Counters wrap. Every response is
+OKAY.
 
 2.2 Map
 -------
@@ -110,7 +114,8 @@ Offset  Name             Type  Reset    Fields
 0x7C    ``ID``           RO    \-       0x50454100 + ``LANES``
 ======  ===============  ====  =======  ===========================================================
 
-``PERF_*`` and ``ROWLAST*`` are cleared when a layer starts and hold their
+``DEAL`` registers of dealing groups past the last one read 0, and a null
+row reads as row 0 with its present bit clear. ``PERF_*`` and ``ROWLAST*`` are cleared when a layer starts and hold their
 values after its window closes. ``STARVE``, ``OFFER`` and ``QUAD`` count only
 inside the window.
 
@@ -132,8 +137,8 @@ the same cycle
 ``COMMIT`` and ``axil_rst_n`` in the same cycle    ``COMMIT`` is cleared.
 Filter beat for a complete fill-side set           Held (``load_tready`` low) until the next group swaps the
                                                    set in.
-Template or table beat while a layer runs          Held until the layer has broadcast its last word and the
-                                                   drain has read its last scale words.
+Template or table beat while a layer runs          Held until the layer has broadcast its last word. Table
+                                                   beats are also held while the drain holds a descriptor.
 Load beat in the first cycle after a reset         Refused until ``load_tready`` rises, then dropped up to the
                                                    next ``load_tlast``.
 Both banks full and a west beat                    Refused (``west_tready`` low) until a bank is freed.

@@ -138,7 +138,8 @@ cost, highest first (the lower row first on equal cost), and the PE rows in
 order of running total, lowest first (the lower PE row first on equal totals).
 The ``i``-th row goes to the ``i``-th PE row, whose total grows by the row's
 cost. In a last group of fewer than four rows the remaining PE rows get a null
-row. Every PE row thus walks ``NG = ceil(H / 4)`` output rows of ``W``
+row, which reads as row 0 with its present bit clear in ``DEAL``. Every PE
+row thus walks ``NG = ceil(H / 4)`` output rows of ``W``
 positions. The deal of each group is readable in ``DEAL0`` to ``DEAL3``.
 
 4.4 Broadcaster and row buses
@@ -184,7 +185,8 @@ tdest      Target            Item
 
 A template or table load clears ``TEMPLATE_READY`` or ``TABLE_READY`` at its
 first beat and sets it at its last. Template and table beats are held (ready
-low) while a layer runs. Beats past address 255 are dropped.
+low) while a layer runs. Beats past address 255 are dropped, and so are filter beats past the 32nd,
+whose weights are not counted.
 
 After a core reset the load port accepts and drops every beat up to and
 including the next beat with ``load_tlast``, so that a filter cut by the reset
@@ -198,7 +200,8 @@ the weight of tap ``8i + b``. The scheduler keeps a nonzero weight count for
 each column (``COUNT0`` to ``COUNT3``). At the first beat of each filter it
 picks, among the columns with a free lane in the fill-side set, the one with
 the lowest count, the lowest index on a tie. Lanes of a column are filled in
-order. The beats are written into the fill-side weight store of that column at
+order. A template must name only taps within the filters. The weights of
+taps past a filter's last beat are whatever the store last held there. The beats are written into the fill-side weight store of that column at
 address ``lane * 32 + i``. At the last beat the filter's nonzero byte count is
 added to the column's count, which saturates at 65535. The set is complete
 after ``GROUP`` filters, and filter beats are then held until the set is
@@ -263,7 +266,7 @@ looks at the next eight entries, those already inserted, up to and including
 the first end mark among them. If one of these has its flag set, the lane
 issues the first such entry to its MAC and moves its program counter past it.
 Otherwise the program counter moves past all eight, or past the end mark, or
-to the last inserted entry, whichever is nearest. When the program counter
+past the last inserted entry, whichever is nearest. When the program counter
 moves past an end mark, the lane's output is complete. The pick, the program
 counter add and the window shift form a one-cycle loop. The flags are computed
 at insertion, one stage ahead.
@@ -442,3 +445,41 @@ flag density of 0.175, an eight-flag selector issues in a cycle with
 probability at most ``1 - 0.825^8``, or 78.5%, and padding taps lower the flag
 density at the edges of the input. The bench's workload run prints
 ``FIGURE lane_busy_pct``.
+
+10 Timing Budgets
+=================
+
+Every budget is derived by one formula. From the period are taken the
+external delay, the setup uncertainty of 27 ps, a flop setup of 25 ps, the
+clock-to-output of an LVT flop (78 ps) where the path starts at a flop inside
+the tile, and 30 ps of clock spread at the port registers. The rest is divided
+by 1.05 for the on-chip variation derate and is left for logic and wire.
+
+The budgets are below.
+
+==========================  ==========  ==========  ==================
+Path                        Period      External    Logic and wire
+==========================  ==========  ==========  ==================
+flop to flop, ``clk``       888.8 ps    \-          723 ps
+``west_`` pin to flop       888.8 ps    506.8 ps    286 ps
+flop to ``east_`` pin       888.8 ps    506.8 ps    235 ps
+``load_`` pin to flop       888.8 ps    490 ps      302 ps
+flop to ``load_`` pin       888.8 ps    445 ps      294 ps
+``s_axil_`` pin to flop     1777.6 ps   890 ps      767 ps
+flop to ``s_axil_`` pin     1777.6 ps   890 ps      717 ps
+==========================  ==========  ==========  ==================
+
+The 506.8 ps on the ``west_`` and ``east_`` ports is 888.8 ps less the 27 ps
+uncertainty and the neighbour tile's own 355 ps. An abutted pair then uses 710
+ps of its period and leaves the rest for the wire and the clock skew between
+the tiles. Every port is registered next to its pins, so these budgets hold
+only a short wire and a buffer.
+
+Paths between the top and a partition run from flop to flop in one cycle
+through the channel pipeline registers of the top. The selector loop of
+section 6.3 and every other path close in one cycle with no multicycle
+exception. The last requantizer stage, which writes the staging banks, keeps
+at least 160 ps of setup slack in the base revision and the stage before it at
+least 120 ps, for the rounding of the ECO revision.
+
+SLVT cells are at most 28% of the cells at every level.

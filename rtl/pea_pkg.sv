@@ -6,7 +6,7 @@
 package pea_pkg;
 
   // Array size
-  localparam int LANES       = 4;
+  localparam int LANES       = 2;
   localparam int PE_ROWS     = 4;
   localparam int COLUMNS     = 4;
   localparam int GROUP       = PE_ROWS * LANES;

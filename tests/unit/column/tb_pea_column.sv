@@ -171,7 +171,7 @@ module tb_pea_column;
   // ------------------------------------------------------------------
 
   int row_credits [4];
-  int rows_done;
+  int rows_done = 0;
 
   task automatic send_rows(input int r);
     for (int g = 0; g < groups; g++) begin
@@ -394,19 +394,40 @@ module tb_pea_column;
     case_starved = case_starved + $countones(perf_starve);
   end
 
+  // Producers run as their own processes, one case per step of the serial
+  int case_serial = 0;
+  int groups_done = 0;
+
+  for (genvar r = 0; r < 4; r++) begin : g_rows
+    initial begin
+      int seen;
+      seen = 0;
+      forever begin
+        wait (case_serial > seen);
+        seen = case_serial;
+        send_rows(r);
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (case_serial > seen);
+      seen = case_serial;
+      run_groups();
+      groups_done = groups_done + 1;
+    end
+  end
+
   task automatic run_case();
     int cycles;
-    rows_done    = 0;
     case_cycles  = 0;
     case_macs    = 0;
     case_starved = 0;
-    fork
-      run_groups();
-      send_rows(0);
-      send_rows(1);
-      send_rows(2);
-      send_rows(3);
-    join
+    case_serial  = case_serial + 1;
+    wait ((rows_done == 4 * case_serial) && (groups_done == case_serial));
     cycles = 0;
     while ((expect_sum.size() != 0 || !idle) && cycles < 20000) begin
       @(negedge clk);

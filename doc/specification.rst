@@ -156,12 +156,14 @@ A pixel travels as four beats. Beat ``b`` carries channels ``4b`` to ``4b + 3``
 group, and for each of its output rows ``y`` in dealing order, a PE row
 receives a sequence of columns:
 
-- 3 x 3 kernel: columns ``-1`` to ``W``, each of the three pixels ``(y - 1, cx)``,
+- 3 x 3 kernel: columns ``0`` to ``W - 1``, each of the three pixels ``(y - 1, cx)``,
   ``(y, cx)``, ``(y + 1, cx)`` in that order,
 - 1 x 1 kernel: columns ``0`` to ``W - 1``, each of the one pixel ``(y, cx)``.
 
-A pixel outside the input is sent as zero data with a zero bitmap and is not
-read from the bank. A null row is sent in the same form with every pixel zero.
+A pixel above or below the input is sent as zero data with a zero bitmap and
+is not read from the bank. The padding columns ``-1`` and ``W`` of a 3 x 3
+kernel are not sent, and the PE takes them as zero, so that a PE can receive
+the first columns of its next row while it finishes the current one. A null row is sent in the same form with every pixel zero.
 The first beat of each output row carries ``first`` = 1, the row number ``y``
 and the ``null`` flag. The whole sequence is sent again for every group.
 

@@ -41,16 +41,12 @@ module pea_broadcaster (
 
   logic [4:0] width;
   logic [1:0] last_slot;
-  logic [4:0] column_start;
-  logic [4:0] column_end;
   logic [1:0] tap_start;
   logic [1:0] tap_end;
 
-  // Columns count from 0 at x = -1, and taps 0 to 2 are rows y - 1 to y + 1
+  // Taps 0 to 2 are rows y - 1 to y + 1
   assign width        = {1'b0, width_m1} + 5'd1;
   assign last_slot    = height_m1[3:2];
-  assign column_start = kernel3 ? 5'd0 : 5'd1;
-  assign column_end   = kernel3 ? width + 5'd1 : width;
   assign tap_start    = kernel3 ? 2'd0 : 2'd1;
   assign tap_end      = kernel3 ? 2'd2 : 2'd1;
 
@@ -66,7 +62,7 @@ module pea_broadcaster (
   logic [2:0] walk           [4];
   logic [3:0] group          [4];
   logic [1:0] slot           [4];
-  logic [4:0] column         [4];
+  logic [3:0] column         [4];
   logic [1:0] tap            [4];
   logic [3:0] out_row        [4];
   logic       null_row       [4];
@@ -90,14 +86,13 @@ module pea_broadcaster (
 
   for (genvar r = 0; r < 4; r++) begin : g_walker
     logic       row_ok;
-    logic       column_ok;
     logic [3:0] dealt_row;
     logic       dealt_present;
     logic [7:0] middle_start;
 
     assign dealt_row     = deal[16*slot[r] + 4*r +: 4];
     assign dealt_present = deal_present[4*slot[r] + r];
-    assign middle_start  = product[r] - {7'd0, kernel3};
+    assign middle_start  = product[r];
 
     // Current pixel
     always_comb begin
@@ -117,9 +112,8 @@ module pea_broadcaster (
       endcase
     end
 
-    assign column_ok       = (column[r] != 5'd0) & (column[r] <= width);
-    assign pixel_inside[r] = ~null_row[r] & row_ok & column_ok;
-    assign pixel_first[r]  = (column[r] == column_start) & (tap[r] == tap_start);
+    assign pixel_inside[r] = ~null_row[r] & row_ok;
+    assign pixel_first[r]  = (column[r] == 4'd0) & (tap[r] == tap_start);
     assign issue[r]        = (walk[r] == WALK_READY) & (turn == 2'(r)) & room[r];
 
     always_ff @(posedge clk) begin
@@ -138,7 +132,7 @@ module pea_broadcaster (
             walk[r] <= WALK_READY;
           end
           WALK_READY: begin
-            if (issue[r] & (tap[r] == tap_end) & (column[r] == column_end)) begin
+            if (issue[r] & (tap[r] == tap_end) & (column[r] == width_m1)) begin
               if (slot[r] != last_slot) begin
                 slot[r] <= slot[r] + 2'd1;
                 walk[r] <= WALK_SETUP;
@@ -169,7 +163,7 @@ module pea_broadcaster (
     // Walk the columns, three taps each for a 3 x 3 kernel
     always_ff @(posedge clk) begin
       if (walk[r] == WALK_LOAD) begin
-        column[r]         <= column_start;
+        column[r]         <= 4'd0;
         tap[r]            <= tap_start;
         middle_address[r] <= middle_start;
         top_address[r]    <= middle_start - {3'd0, width};
@@ -179,7 +173,7 @@ module pea_broadcaster (
       end else if (issue[r]) begin
         if (tap[r] == tap_end) begin
           tap[r]            <= tap_start;
-          column[r]         <= column[r] + 5'd1;
+          column[r]         <= column[r] + 4'd1;
           middle_address[r] <= middle_address[r] + 8'd1;
           top_address[r]    <= top_address[r] + 8'd1;
           bottom_address[r] <= bottom_address[r] + 8'd1;

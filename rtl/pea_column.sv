@@ -39,7 +39,8 @@ module pea_column
   output logic                    idle
 );
 
-  localparam int SEQ_BITS = 6 - LANE_BITS;
+  localparam int SEQ_BITS  = 6 - LANE_BITS;
+  localparam int SLOT_BITS = $clog2(DEPTH) - 3;
 
   // ------------------------------------------------------------------
   // Input registers
@@ -129,24 +130,37 @@ module pea_column
   // Tap decode
   // ------------------------------------------------------------------
 
+  logic [3:0]  pass_x;
+  logic        row_end;
+  logic        left_edge;
+  logic        right_edge;
   logic [7:0]  tap_valid;
   logic [15:0] tap_column;
   logic [15:0] tap_row;
   logic [7:0]  tap_high;
   logic [39:0] tap_word;
 
-  // A tap outside its own slot is taken as the null tap
+  assign row_end    = (pass_x == width_m1);
+  assign left_edge  = kernel3 && (pass_x == 4'd0);
+  assign right_edge = kernel3 && row_end;
+
+  // A tap outside its own slot is taken as the null tap. The padding
+  // columns are never held, so their taps are null too, and at the left
+  // edge the ring starts at column 0 rather than -1.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [7:0] tap;
       logic [3:0] position;
+      logic [1:0] offset;
       tap      = head_word[8*j +: 8];
       position = tap[7:4];
-      tap_valid[j]        = (kernel3 ? (position < 4'd9) : (position == 4'd0)) && (tap[2:0] == 3'(j));
-      tap_high[j]         = tap[3];
-      tap_word[5*j +: 5]  = tap[7:3];
-      tap_row[2*j +: 2]   = (position >= 4'd6) ? 2'd2 : (position >= 4'd3) ? 2'd1 : 2'd0;
-      tap_column[2*j +: 2] = 2'(position - 4'd3 * {2'b00, tap_row[2*j +: 2]});
+      tap_row[2*j +: 2]    = (position >= 4'd6) ? 2'd2 : (position >= 4'd3) ? 2'd1 : 2'd0;
+      offset               = 2'(position - 4'd3 * {2'b00, tap_row[2*j +: 2]});
+      tap_valid[j]         = (kernel3 ? (position < 4'd9) : (position == 4'd0)) && (tap[2:0] == 3'(j))
+                           && !(left_edge && (offset == 2'd0)) && !(right_edge && (offset == 2'd2));
+      tap_high[j]          = tap[3];
+      tap_word[5*j +: 5]   = tap[7:3];
+      tap_column[2*j +: 2] = left_edge ? offset - 2'd1 : offset;
       if (!tap_valid[j]) begin
         tap_row[2*j +: 2]    = 2'd0;
         tap_column[2*j +: 2] = 2'd0;
@@ -163,11 +177,10 @@ module pea_column
   logic [PE_ROWS*LANES*SEQ_BITS-1:0]   write_count;
   logic                                weight_busy;
   logic                                tag_free;
-  logic [2:0]                          insert_word;
+  logic [SLOT_BITS:0]                  insert_word;
   logic [SEQ_BITS-1:0]                 insert_pass;
-  logic [3:0]                          pass_x;
-  logic                                row_end;
   logic [1:0]                          free_columns;
+  logic [1:0]                          need_columns;
 
   // A pass tag is reused only after every lane has queued that slot's result
   always_comb begin
@@ -183,13 +196,24 @@ module pea_column
 
   assign insert = head_valid && !weight_busy && (&room) && (&pixel_ready) && tag_free;
 
-  assign row_end = (pass_x == width_m1);
+  // Columns a pass reads, and those freed at its end
+  always_comb begin
+    if (!kernel3) begin
+      need_columns = 2'd1;
+    end else if (left_edge) begin
+      need_columns = row_end ? 2'd1 : 2'd2;
+    end else begin
+      need_columns = row_end ? 2'd2 : 2'd3;
+    end
+  end
 
   always_comb begin
     if (!head_end) begin
       free_columns = 2'd0;
-    end else if (row_end && kernel3) begin
-      free_columns = 2'd3;
+    end else if (right_edge) begin
+      free_columns = need_columns;
+    end else if (left_edge) begin
+      free_columns = 2'd0;
     end else begin
       free_columns = 2'd1;
     end
@@ -201,7 +225,7 @@ module pea_column
       insert_pass <= '0;
       pass_x      <= '0;
     end else if (insert) begin
-      insert_word <= insert_word + 3'd1;
+      insert_word <= insert_word + (SLOT_BITS+1)'(1);
       if (head_end) begin
         insert_pass <= insert_pass + SEQ_BITS'(1);
         pass_x      <= row_end ? 4'd0 : pass_x + 4'd1;
@@ -210,16 +234,16 @@ module pea_column
   end
 
   // Lookup stage
-  logic        lookup_valid;
-  logic [1:0]  lookup_slot;
-  logic        lookup_end;
-  logic [7:0]  lookup_tap_valid;
-  logic [15:0] lookup_tap_column;
-  logic [15:0] lookup_tap_row;
-  logic [7:0]  lookup_tap_high;
-  logic [39:0] lookup_tap_word;
-  logic [3:0]  lookup_x;
-  logic [2:0]  lookup_tag;
+  logic                 lookup_valid;
+  logic [SLOT_BITS-1:0] lookup_slot;
+  logic                 lookup_end;
+  logic [7:0]           lookup_tap_valid;
+  logic [15:0]          lookup_tap_column;
+  logic [15:0]          lookup_tap_row;
+  logic [7:0]           lookup_tap_high;
+  logic [39:0]          lookup_tap_word;
+  logic [3:0]           lookup_x;
+  logic [2:0]           lookup_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,7 +257,7 @@ module pea_column
 
   always_ff @(posedge clk) begin
     if (insert) begin
-      lookup_slot       <= insert_word[1:0];
+      lookup_slot       <= insert_word[SLOT_BITS-1:0];
       lookup_end        <= head_end;
       lookup_tap_valid  <= tap_valid;
       lookup_tap_column <= tap_column;
@@ -300,6 +324,7 @@ module pea_column
       .room           (room[r]),
       .insert_word    (insert_word),
       .pass_start     (insert),
+      .need_columns   (need_columns),
       .free_columns   (free_columns),
       .insert_valid   (lookup_valid),
       .insert_slot    (lookup_slot),

@@ -15,7 +15,8 @@ module pea_lane
   input  logic [DEPTH*8-1:0]            window_weight,
   input  logic [(64/LANES)-1:0]         occupied,
   input  logic                          written,
-  output logic [5:0]                    program_counter,
+  output logic [$clog2(DEPTH):0]        program_counter,
+  output logic                          leaving,
   output logic                          result_valid,
   output logic [31:0]                   result_sum,
   output logic                          issue_q,
@@ -23,49 +24,50 @@ module pea_lane
   output logic                          idle
 );
 
-  localparam int SEQ_BITS = 6 - LANE_BITS;
+  localparam int SEQ_BITS   = 6 - LANE_BITS;
+  localparam int ENTRY_BITS = $clog2(DEPTH);
 
   // ------------------------------------------------------------------
   // Selector
   // ------------------------------------------------------------------
 
-  logic [5:0]          ahead;
-  logic                complete_ok;
-  logic                inflight;
-  logic [SEQ_BITS-1:0] pass_count;
+  logic [ENTRY_BITS:0]   ahead;
+  logic                  complete_ok;
+  logic                  inflight;
+  logic [SEQ_BITS-1:0]   pass_count;
 
-  logic [DEPTH+6:0]    flags_doubled;
-  logic [DEPTH+6:0]    ends_doubled;
-  logic [7:0]          view_flags;
-  logic [7:0]          view_ends;
-  logic [7:0]          view_inserted;
-  logic [3:0]          available;
-  logic [7:0]          stop;
-  logic [7:0]          stop_lowest;
-  logic                stop_found;
-  logic                stop_is_end;
-  logic                stop_is_flag;
-  logic [2:0]          stop_index;
-  logic                hold;
-  logic                issue;
-  logic                complete;
-  logic [3:0]          advance;
-  logic [4:0]          issue_entry;
+  logic [DEPTH+6:0]      flags_doubled;
+  logic [DEPTH+6:0]      ends_doubled;
+  logic [7:0]            view_flags;
+  logic [7:0]            view_ends;
+  logic [7:0]            view_inserted;
+  logic [3:0]            available;
+  logic [7:0]            stop;
+  logic [7:0]            stop_lowest;
+  logic                  stop_found;
+  logic                  stop_is_end;
+  logic                  stop_is_flag;
+  logic [2:0]            stop_index;
+  logic                  hold;
+  logic                  issue;
+  logic                  complete;
+  logic [3:0]            advance;
+  logic [ENTRY_BITS-1:0] issue_entry;
 
   // Rotate by the program counter
   assign flags_doubled = {flags[6:0], flags};
   assign ends_doubled  = {ends[6:0], ends};
-  assign view_flags    = flags_doubled[{1'b0, program_counter[4:0]} +: 8];
-  assign view_ends     = ends_doubled[{1'b0, program_counter[4:0]} +: 8];
+  assign view_flags    = flags_doubled[{1'b0, program_counter[ENTRY_BITS-1:0]} +: 8];
+  assign view_ends     = ends_doubled[{1'b0, program_counter[ENTRY_BITS-1:0]} +: 8];
 
   // Inserted entries ahead, from the registered count
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      view_inserted[i] = (ahead > 6'(i));
+      view_inserted[i] = (ahead > (ENTRY_BITS+1)'(i));
     end
   end
 
-  assign available = (ahead > 6'd8) ? 4'd8 : ahead[3:0];
+  assign available = (ahead > (ENTRY_BITS+1)'(8)) ? 4'd8 : ahead[3:0];
 
   // First flag or end mark
   assign stop        = view_inserted & (view_flags | view_ends);
@@ -95,7 +97,27 @@ module pea_lane
     end
   end
 
-  assign issue_entry = program_counter[4:0] + {2'b00, stop_index};
+  assign issue_entry = program_counter[ENTRY_BITS-1:0] + ENTRY_BITS'(stop_index);
+
+  // ------------------------------------------------------------------
+  // Word exit
+  // ------------------------------------------------------------------
+
+  // The exit is decoded from the word's own flags rather than from the
+  // advance, to keep the room check off the selector loop. An end mark is
+  // only ever the last entry of a word.
+  logic [2:0] word_offset;
+  logic [7:0] word_flags;
+  logic       word_end;
+  logic [7:0] word_rest;
+  logic       word_blocked;
+
+  assign word_offset  = program_counter[2:0];
+  assign word_flags   = flags[{program_counter[ENTRY_BITS-1:3], 3'b000} +: 8];
+  assign word_end     = ends[{program_counter[ENTRY_BITS-1:3], 3'b111}];
+  assign word_rest    = 8'hFF << word_offset;
+  assign word_blocked = (|(word_flags[6:0] & word_rest[6:0])) || (word_end && !complete_ok);
+  assign leaving      = !word_blocked && ((ahead + (ENTRY_BITS+1)'(word_offset)) >= (ENTRY_BITS+1)'(8));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,12 +128,12 @@ module pea_lane
       pass_count      <= '0;
       starve_q        <= 1'b0;
     end else begin
-      program_counter <= program_counter + {2'b00, advance};
-      ahead           <= ahead - {2'b00, advance} + (inserted ? 6'd8 : 6'd0);
+      program_counter <= program_counter + (ENTRY_BITS+1)'(advance);
+      ahead           <= ahead - (ENTRY_BITS+1)'(advance) + (inserted ? (ENTRY_BITS+1)'(8) : '0);
       complete_ok     <= !complete && !(inflight && !written) && !occupied[pass_count];
       inflight        <= (inflight && !written) || complete;
       pass_count      <= pass_count + SEQ_BITS'(complete);
-      starve_q        <= (ahead < 6'd8);
+      starve_q        <= (ahead < (ENTRY_BITS+1)'(8));
     end
   end
 
@@ -119,21 +141,21 @@ module pea_lane
   // MAC pipeline
   // ------------------------------------------------------------------
 
-  logic                s1_complete;
-  logic [4:0]          s1_entry;
-  logic                s2_complete;
-  logic signed [7:0]   s2_act;
-  logic signed [7:0]   s2_weight;
-  logic                s3_complete;
-  logic signed [11:0]  s3_low;
-  logic signed [11:0]  s3_high;
-  logic signed [4:0]   weight_low;
-  logic signed [3:0]   weight_high;
-  logic signed [11:0]  low_product;
-  logic signed [11:0]  high_product;
-  logic [15:0]         high_shifted;
-  logic [31:0]         accumulator;
-  logic [31:0]         product;
+  logic                  s1_complete;
+  logic [ENTRY_BITS-1:0] s1_entry;
+  logic                  s2_complete;
+  logic signed [7:0]     s2_act;
+  logic signed [7:0]     s2_weight;
+  logic                  s3_complete;
+  logic signed [11:0]    s3_low;
+  logic signed [11:0]    s3_high;
+  logic signed [4:0]     weight_low;
+  logic signed [3:0]     weight_high;
+  logic signed [11:0]    low_product;
+  logic signed [11:0]    high_product;
+  logic [15:0]           high_shifted;
+  logic [31:0]           accumulator;
+  logic [31:0]           product;
 
   // Select
   always_ff @(posedge clk) begin
@@ -204,5 +226,16 @@ module pea_lane
 
   assign result_valid = s3_complete;
   assign idle         = !inflight;
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  logic [ENTRY_BITS:0] next_counter;
+
+  assign next_counter = program_counter + (ENTRY_BITS+1)'(advance);
+
+  assert property (@(posedge clk) disable iff (reset)
+                   leaving == (next_counter[ENTRY_BITS:3] != program_counter[ENTRY_BITS:3]));
 
 endmodule

@@ -20,11 +20,12 @@ module pea_pe
   output logic                             beat_taken,
   output logic                             pixel_ready,
   output logic                             room,
-  input  logic [2:0]                       insert_word,
+  input  logic [$clog2(DEPTH)-3:0]         insert_word,
   input  logic                             pass_start,
+  input  logic [1:0]                       need_columns,
   input  logic [1:0]                       free_columns,
   input  logic                             insert_valid,
-  input  logic [1:0]                       insert_slot,
+  input  logic [$clog2(DEPTH)-4:0]         insert_slot,
   input  logic                             insert_end,
   input  logic [7:0]                       tap_valid,
   input  logic [15:0]                      tap_column,
@@ -44,7 +45,9 @@ module pea_pe
   output logic                             idle
 );
 
-  localparam int SEQS = 64 / LANES;
+  localparam int SEQS       = 64 / LANES;
+  localparam int ENTRY_BITS = $clog2(DEPTH);
+  localparam int SLOT_BITS  = ENTRY_BITS - 3;
 
   // ------------------------------------------------------------------
   // Pixel buffer
@@ -70,6 +73,7 @@ module pea_pe
     .beat_taken   (beat_taken),
     .ready        (pixel_ready),
     .pass_start   (pass_start),
+    .need_columns (need_columns),
     .free_columns (free_columns),
     .tap_column   (tap_column),
     .tap_row      (tap_row),
@@ -105,7 +109,7 @@ module pea_pe
 
     pea_clock_gate u_gate (
       .clk     (clk),
-      .enable  (insert_valid && (insert_slot == 2'(slot))),
+      .enable  (insert_valid && (insert_slot == SLOT_BITS'(slot))),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -131,25 +135,28 @@ module pea_pe
   // Window occupancy
   // ------------------------------------------------------------------
 
-  logic [5:0]       program_counter [LANES];
-  logic [2:0]       tail;
-  logic [2:0]       occupancy;
-  logic [LANES-1:0] lane_past;
+  logic [ENTRY_BITS:0] program_counter [LANES];
+  logic [SLOT_BITS:0]  tail;
+  logic [SLOT_BITS:0]  occupancy;
+  logic [LANES-1:0]    lane_leaving;
+  logic [LANES-1:0]    lane_past;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_past[lane] = (program_counter[lane][5:3] != tail);
+      lane_past[lane] = (program_counter[lane][ENTRY_BITS:3] != tail) || lane_leaving[lane];
     end
   end
 
+  // A word is free in the cycle in which its last lane leaves it. Its slot is
+  // written two cycles later, after that lane's last operand read.
   assign occupancy = insert_word - tail;
-  assign room      = !occupancy[2];
+  assign room      = !occupancy[SLOT_BITS] || (&lane_past);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tail <= '0;
-    end else if ((occupancy != 3'd0) && (&lane_past)) begin
-      tail <= tail + 3'd1;
+    end else if ((occupancy != '0) && (&lane_past)) begin
+      tail <= tail + (SLOT_BITS+1)'(1);
     end
   end
 
@@ -186,6 +193,7 @@ module pea_pe
       .occupied        (lane_occupied),
       .written         (written[lane]),
       .program_counter (program_counter[lane]),
+      .leaving         (lane_leaving[lane]),
       .result_valid    (result_valid[lane]),
       .result_sum      (result_sum[lane*32 +: 32]),
       .issue_q         (perf_issue[lane]),
@@ -215,6 +223,6 @@ module pea_pe
     .empty        (psum_empty)
   );
 
-  assign idle = (occupancy == 3'd0) && (&lane_idle) && psum_empty;
+  assign idle = (occupancy == '0) && (&lane_idle) && psum_empty;
 
 endmodule

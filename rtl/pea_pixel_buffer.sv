@@ -20,6 +20,7 @@ module pea_pixel_buffer
   output logic         beat_taken,
   output logic         ready,
   input  logic         pass_start,
+  input  logic [1:0]   need_columns,
   input  logic [1:0]   free_columns,
   input  logic [15:0]  tap_column,
   input  logic [15:0]  tap_row,
@@ -154,7 +155,7 @@ module pea_pixel_buffer
     end
   end
 
-  assign ready = kernel3 ? (filled >= 3'd3) : (filled != 3'd0);
+  assign ready = (filled >= {1'b0, need_columns});
 
   // ------------------------------------------------------------------
   // Row tags

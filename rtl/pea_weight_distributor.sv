@@ -20,7 +20,7 @@ module pea_weight_distributor
   input  logic [39:0]                 tap_word,
   output logic [8*LANES-1:0]          weight_nonzero,
   input  logic                        ring_write,
-  input  logic [1:0]                  ring_slot,
+  input  logic [$clog2(DEPTH)-4:0]    ring_slot,
   output logic [DEPTH*LANES*8-1:0]    ring
 );
 
@@ -168,7 +168,7 @@ module pea_weight_distributor
 
     pea_clock_gate u_gate (
       .clk     (clk),
-      .enable  (ring_write && (ring_slot == 2'(slot))),
+      .enable  (ring_write && (ring_slot == ($clog2(DEPTH)-3)'(slot))),
       .scan_en (scan_en),
       .gclk    (ring_clk)
     );

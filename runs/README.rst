@@ -13,4 +13,5 @@ are left empty.
 Run                    Level     Stage       WNS    TNS     Hold   Overflow  DRC    Cell area
 =====================  ========  ==========  =====  ======  =====  ========  =====  ===========
 synth_lanes            all       synthesis                                          see record
+bench_lane_busy        tile      RTL bench                                          \-
 =====================  ========  ==========  =====  ======  =====  ========  =====  ===========

@@ -183,8 +183,8 @@ module tb_pea_column;
         int last_column;
         y = (deal[d][r] >= 0) ? deal[d][r] : 0;
         is_null = (deal[d][r] < 0);
-        first_column = (kernel3 != 0) ? -1 : 0;
-        last_column  = (kernel3 != 0) ? width : width - 1;
+        first_column = 0;
+        last_column  = width - 1;
         for (int cx = first_column; cx <= last_column; cx++) begin
           for (int p = 0; p < ((kernel3 != 0) ? 3 : 1); p++) begin
             int py;

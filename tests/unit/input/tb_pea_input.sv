@@ -184,8 +184,8 @@ module tb_pea_input;
           int  taps;
           y        = int'(deal[16 * j + 4 * r +: 4]);
           null_row = !deal_present[4 * j + r];
-          first_column = kernel3 ? -1 : 0;
-          last_column  = kernel3 ? width : width - 1;
+          first_column = 0;
+          last_column  = width - 1;
           taps         = kernel3 ? 3 : 1;
           for (int x = first_column; x <= last_column; x++) begin
             for (int t = 0; t < taps; t++) begin

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# grid_partition.tcl
+# Partition power grid up to M6
+# ----------------------------------------------------------------------
+
+set stage_input floorplan.odb
+source $::env(FLOW_DIR)/load.tcl
+
+# ======================================================================
+# Supplies
+# ======================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ======================================================================
+# Cell grid
+# ======================================================================
+
+# The M6 straps are the supply pins that the tile joins from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ======================================================================
+# Macro grid
+# ======================================================================
+
+# Macro supplies are M4 bars, joined to the M5 straps that cross them.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $level_dir/grid.odb

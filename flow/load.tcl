@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# load.tcl
+# Views, design and constraints for one stage
+# ----------------------------------------------------------------------
+
+set top       $::env(TOP)
+set level_dir $::env(LEVEL_DIR)
+set_thread_count $::env(THREADS)
+
+# ======================================================================
+# Liberty of one corner, SS unless named
+# ======================================================================
+
+set corner ss
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+# The kit's timing groups on output pins are ignored, as they should be.
+suppress_message STA 1212
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+foreach block $::env(HARD_BLOCKS) {
+  read_liberty $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+}
+
+# ======================================================================
+# Design
+# ======================================================================
+
+if {[info exists stage_input]} {
+  read_db $level_dir/$stage_input
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach block $::env(HARD_BLOCKS) {
+    read_lef $::env(BUILD_DIR)/$block/abstract/$block.lef
+  }
+  read_verilog $level_dir/synth.v
+  link_design $top
+}
+
+# ======================================================================
+# Constraints
+# ======================================================================
+
+# Placement and setup repair run in func, where scan_en is held at 0. With
+# scan_en free, its 20,000 loads in the column were timed at the core clock
+# through a buffer chain that missed by 2 ns.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]
+puts $sdc_messages
+
+source $::env(PLATFORM)/setRC.tcl
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+# Partitions route up to M6, under the tile's M7. M8 and M9 carry supply
+# alone and have no resistance in the kit, which grid analysis needs. The
+# layers are set once the floorplan has made the tracks.
+if {$::env(HARD_BLOCKS) eq ""} {
+  set top_layer M6
+} else {
+  set top_layer M7
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+if {[info exists stage_input]} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+# Flops and clock cells stay LVT, repair picks among LVT and SLVT, and the
+# kit bars the xp sizes.
+set_dont_use $::env(DONT_USE)
+set_dont_use {DFF*_SL SDF*_SL ICG*_SL *_ASAP7_75t_R}

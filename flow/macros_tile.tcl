@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# macros_tile.tcl
+# Partitions and west region macros of the tile
+# ----------------------------------------------------------------------
+
+set grid_x 0.432
+set grid_y 2.16
+
+set core_left   [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top    [ord::dbu_to_microns [$core yMax]]
+set west_right  $::env(TILE_WEST_WIDTH)
+
+# ======================================================================
+# Partitions
+# ======================================================================
+
+# Columns 0 to 3 run west to east in the order of their instance names,
+# and the drain follows at the east end. All stand upright between the
+# north and south channels.
+set columns [macros_of pea_column]
+if {[llength $columns] != 4} {
+  error "expected 4 columns, found [llength $columns]"
+}
+
+set y $::env(TILE_PARTITION_Y)
+set index 0
+foreach name $columns {
+  set x [expr {$::env(TILE_COLUMN_X) + $index * $::env(TILE_COLUMN_PITCH)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  puts "Column $index $name at $x $y"
+  incr index
+}
+
+set drain [macros_of pea_drain]
+if {[llength $drain] != 1} {
+  error "expected 1 drain, found [llength $drain]"
+}
+place_macro -macro_name $drain -location [list $::env(TILE_DRAIN_X) $y] -orientation R0 -exact
+puts "Drain $drain at $::env(TILE_DRAIN_X) $y"
+
+# ======================================================================
+# Activation banks
+# ======================================================================
+
+# The banks stand against the west edge from the north end down, mirrored
+# so that their pins face east. The south end of the edge stays free for
+# the west input pins.
+set banks [macros_of fakeram_256x128]
+if {[llength $banks] != 2} {
+  error "expected 2 activation banks, found [llength $banks]"
+}
+
+set x [expr {ceil($core_left / $grid_x) * $grid_x}]
+set top_edge $core_top
+set gap 2.16
+foreach name $banks {
+  set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+  set y [expr {floor(($top_edge - $height) / $grid_y) * $grid_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+  puts "Activation bank $name at $x $y"
+  set top_edge [expr {$y - $gap}]
+}
+
+# ======================================================================
+# Instruction store and bitmap banks
+# ======================================================================
+
+# These stand against the east side of the west region, the instruction
+# store at the north end under the load pins, with their pins facing west.
+# The front end and the broadcaster fill the corridor between the two
+# stacks.
+set stacked [concat [macros_of fakeram_256x64] [macros_of fakeram7_256x32]]
+if {[llength $stacked] != 3} {
+  error "expected 1 instruction store and 2 bitmap banks, found [llength $stacked]"
+}
+
+set top_edge $core_top
+foreach name $stacked {
+  set master [[$block findInst $name] getMaster]
+  set width  [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {floor(($west_right - $width) / $grid_x) * $grid_x}]
+  set y [expr {floor(($top_edge - $height) / $grid_y) * $grid_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  puts "West region macro $name at $x $y"
+  set top_edge [expr {$y - $gap}]
+}

@@ -9,9 +9,15 @@ Each run that decided something is listed below, with a record of its own in
 this folder. Slack is at the SS corner with 5% OCV, in ps. Stages not reached
 are left empty.
 
-=====================  ========  ==========  =====  ======  =====  ========  =====  ===========
-Run                    Level     Stage       WNS    TNS     Hold   Overflow  DRC    Cell area
-=====================  ========  ==========  =====  ======  =====  ========  =====  ===========
-synth_lanes            all       synthesis                                          see record
-bench_lane_busy        tile      RTL bench                                          \-
-=====================  ========  ==========  =====  ======  =====  ========  =====  ===========
+=====================  ==========  ==========  =======  =========  =====  ========  =====  ===========
+Run                    Level       Stage       WNS      TNS        Hold   Overflow  DRC    Cell area
+=====================  ==========  ==========  =======  =========  =====  ========  =====  ===========
+synth_lanes            all         synthesis                                               see record
+bench_lane_busy        tile        RTL bench                                               \-
+place_scan_enable      pea_column  placement   -2010.0  -16211379                          see record
+synth_abc_script       pea_drain   repair      98.9     0.0                                4,862
+place_checks           pea_column  checks                                                  \-
+place_levels           pea_column  repair      22.8     0.0                                10,401
+place_levels           pea_drain   repair      98.9     0.0                                4,893
+place_levels           pea_tile    repair      -262.5   -8316.7                            4,000
+=====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

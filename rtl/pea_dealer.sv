@@ -133,10 +133,15 @@ module pea_dealer (
           if (row_rank[a] == pe_rank[r]) begin
             total[r] <= total[r] + {2'd0, cost[a]};
             deal_present[4*group + r] <= cost[a] != 9'd0;
-            if (cost[a] != 9'd0) begin
-              deal[16*group + 4*r +: 4] <= {group, 2'(a)};
-            end else begin
-              deal[16*group + 4*r +: 4] <= 4'd0;
+            // Constant bases avoid a negative-base select in the netlist
+            for (int g = 0; g < 4; g++) begin
+              if (group == 2'(g)) begin
+                if (cost[a] != 9'd0) begin
+                  deal[16*g + 4*r +: 4] <= {group, 2'(a)};
+                end else begin
+                  deal[16*g + 4*r +: 4] <= 4'd0;
+                end
+              end
             end
           end
         end

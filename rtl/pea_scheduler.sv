@@ -226,11 +226,25 @@ module pea_scheduler
   // Fill set and filter map
   // ==================================================================
 
+  // Write the fields through constant bases. Yosys writes a variable-base
+  // field update as a select with a negative base, which Verilator reads
+  // as base 0.
   always_comb begin
     fmap_next = fmap_fill;
-    fmap_next[2*filter_index +: 2] = column_select;
+    for (int f = 0; f < GROUP; f++) begin
+      if (filter_index == FILTER_BITS'(f)) begin
+        fmap_next[2*f +: 2] = column_select;
+      end
+    end
+
     map_next = fill_map;
-    map_next[4*(32'(column_select)*LANES + 32'(lane_select)) +: 4] = 4'(filter_index);
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (column_select == 2'(c) && lane_select == LANE_BITS'(l)) begin
+          map_next[4*(c*LANES + l) +: 4] = 4'(filter_index);
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -16,68 +16,52 @@ module pea_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry0;
-  logic [WIDTH-1:0] entry1;
-  logic             write_select;
-  logic             read_select;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             valid_q;
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] spare;
+  logic             head_valid;
+  logic             spare_valid;
   logic             ready_q;
   logic             accept;
-  logic             drain;
+  logic             advance;
+  logic             spare_valid_next;
 
-  assign accept = in_valid & ready_q;
-  assign drain  = valid_q & out_ready;
-
-  // Occupancy
-  always_comb begin
-    count_next = count;
-    if (accept & ~drain) begin
-      count_next = count + 2'd1;
-    end else if (drain & ~accept) begin
-      count_next = count - 2'd1;
-    end
-  end
+  // The head is the output register and the spare catches the beat that
+  // arrives while the head is stalled.
+  assign accept           = in_valid & ready_q;
+  assign advance          = ~head_valid | out_ready;
+  assign spare_valid_next = advance ? 1'b0 : spare_valid | accept;
 
   // Control flops
   // Ready resets low, so the port refuses beats during reset and in the
   // first cycle after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count        <= 2'd0;
-      valid_q      <= 1'b0;
-      ready_q      <= 1'b0;
-      write_select <= 1'b0;
-      read_select  <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      ready_q     <= 1'b0;
     end else begin
-      count   <= count_next;
-      valid_q <= count_next != 2'd0;
-      ready_q <= count_next != 2'd2;
-      if (accept) begin
-        write_select <= ~write_select;
+      if (advance) begin
+        head_valid <= spare_valid | accept;
       end
-      if (drain) begin
-        read_select <= ~read_select;
-      end
+      spare_valid <= spare_valid_next;
+      ready_q     <= ~spare_valid_next;
     end
   end
 
   // Entries
-  // The free entry loads on ready alone, without in_valid, so neither
-  // handshake input fans out to the data enables. An unaccepted load is
-  // overwritten before it is read.
+  // Both registers load without in_valid, so that input does not fan out
+  // to the data enables. A load that was not accepted is never marked valid.
   always_ff @(posedge clk) begin
-    if (ready_q & ~write_select) begin
-      entry0 <= in_data;
+    if (ready_q) begin
+      spare <= in_data;
     end
-    if (ready_q & write_select) begin
-      entry1 <= in_data;
+    if (advance) begin
+      head <= spare_valid ? spare : in_data;
     end
   end
 
-  assign out_data  = read_select ? entry1 : entry0;
-  assign out_valid = valid_q;
+  assign out_data  = head;
+  assign out_valid = head_valid;
   assign in_ready  = ready_q;
 
 endmodule

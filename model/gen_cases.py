@@ -25,6 +25,7 @@ class LayerSpec:
     frames: list
     table: list = None
     bias_range: int = 16
+    preload: list = None
 
 
 # ----------------------------------------------------------------------
@@ -113,6 +114,8 @@ def item_beats(dest, words):
 def load_beats(layers, tables):
     beats = []
     for layer, table in zip(layers, tables):
+        if layer.preload:
+            beats.extend(item_beats(model.DEST_TEMPLATE, layer.preload))
         beats.extend(item_beats(model.DEST_TEMPLATE, layer.template))
         beats.extend(item_beats(model.DEST_TABLE, table))
         for weights in layer.filters:
@@ -251,18 +254,23 @@ def shuffled_1x1_template():
 
 
 def case_two_layers(rng, lanes):
+    """The second layer loads a four-word template ahead of its own three
+    words, so that a pass reading one word too many picks up valid taps."""
     first = standard_layer(rng, lanes, 8, 8, 2, True, 0.5, 50)
     second = standard_layer(rng, lanes, 8, 8, 1, False, 0.7, 12, kernel3=False)
     second.template = shuffled_1x1_template()
+    second.preload = model.standard_template(False) * 2
     second.settings = model.Settings(width=8, height=8, kernel3=False, relu=False,
                                      groups=1, tlen=3)
     return [first, second]
 
 
 def case_bad_frame(rng, lanes):
+    """A short frame, then one longer than a bank, both dropped."""
     layer = standard_layer(rng, lanes, 4, 4, 1, True, 0.6, 80)
     short = random_pixels(rng, 15, 0.6)
-    layer.frames.insert(0, short)
+    long = random_pixels(rng, model.BANK_WORDS + 44, 0.6)
+    layer.frames[:0] = [short, long]
     return [layer]
 
 

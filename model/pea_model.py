@@ -29,6 +29,20 @@ Word   Value
 In a two-layer case west.hex holds both frames and load.hex holds the
 template, table and filters of the first layer followed by those of the
 second.
+
+The words of regs.hex are the register values expected after the case.
+The counts accumulate from reset over every filter of the case, and
+PERF_MACS is that of the last layer, because a layer start clears it.
+
+=====  ==========================================================
+Word   Value
+=====  ==========================================================
+0      FMAP
+1-4    DEAL0 to DEAL3 of the last layer
+5-8    COUNT0 to COUNT3
+9      DROPS
+10     PERF_MACS, the flagged entries of the last layer
+=====  ==========================================================
 """
 
 import math
@@ -56,7 +70,7 @@ DEST_TEMPLATE   = 0
 DEST_FILTER     = 1
 DEST_TABLE      = 2
 CONFIG_WORDS    = 8
-REGS_WORDS      = 10
+REGS_WORDS      = 11
 
 
 def package_lanes(path=REPO / "rtl" / "pea_pkg.sv"):
@@ -553,6 +567,7 @@ def simulate(registers, west_beats, load_beats, lanes, samples=None):
     regs.extend(deal_registers(runs[-1].deal) if runs else [0] * 4)
     regs.extend(scheduler.counts)
     regs.append(drops)
+    regs.append(runs[-1].macs if runs else 0)
     passed = [(list(data), last) for data, last in west_beats]
     return TileResult(layers=runs, lines_base=lines_base, lines_eco=lines_eco,
                       regs=regs, passed=passed, drops=drops)

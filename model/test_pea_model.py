@@ -475,11 +475,39 @@ def test_sat_case_reaches_both_limits_and_exact_halves():
     assert halves == {(True, 0), (True, 1), (False, 0), (False, 1)}
 
 
-def test_bad_frame_case_drops_one_bank():
+def test_bad_frame_case_drops_a_short_and_a_long_frame():
     regs = model.read_hex(CASES / "bad_frame" / "regs.hex")
     config = model.read_hex(CASES / "bad_frame" / "config.hex")
-    assert regs[9] == 1
-    assert config[1] == 31
+    frames = model.split_frames(model.read_case(CASES / "bad_frame")[2])
+    assert regs[9] == 2
+    assert [len(frame) for frame in frames] == [15, model.BANK_WORDS + 44, 16]
+    assert config[1] == 15 + model.BANK_WORDS + 44 + 16
+
+
+def test_regs_hold_the_macs_of_the_last_layer():
+    lanes = model.package_lanes()
+    for name in ("small", "two_layers", "r9_zero"):
+        result = case_result(name, lanes)
+        regs = model.read_hex(CASES / name / "regs.hex")
+        assert regs[10] == result.layers[-1].macs > 0
+
+
+def test_two_layer_case_store_holds_a_valid_fourth_word():
+    lanes = model.package_lanes()
+    config, registers, west, load = model.read_case(CASES / "two_layers")
+    result = model.simulate(registers, west, load, lanes)
+    run = result.layers[1]
+    store = []
+    for dest, words in model.load_items(load):
+        if dest == model.DEST_TEMPLATE:
+            store[:len(words)] = words
+    assert len(run.template) == 3 and len(store) >= 4
+    assert any(model.tap_valid(tap, False) for tap in model.word_taps(store[3]))
+    longer = model.LayerRun(settings=run.settings, bank=run.bank, template=store[:4],
+                            table=run.table, placements=run.placements,
+                            weights=run.weights, deal=run.deal)
+    model.compute_layer(longer, lanes)
+    assert longer.sums != run.sums
 
 
 def test_two_layer_case_config():

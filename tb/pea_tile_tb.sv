@@ -432,13 +432,15 @@ module pea_tile_tb;
   logic [131:0] case_pass   [MAX_BEATS];
   logic [67:0]  case_load   [MAX_BEATS];
   logic [147:0] case_expect [MAX_BEATS];
+  // regs.hex words 0 to 9 as in the case format, word 10 PERF_MACS of the last layer
   logic [31:0]  case_regs   [16];
-  string        case_name     = "";
-  int           west_count    = 0;
-  int           load_count    = 0;
-  int           expect_count  = 0;
-  int           layer_count   = 1;
-  bit           case_has_regs = 1'b0;
+  string        case_name       = "";
+  int           west_count      = 0;
+  int           load_count      = 0;
+  int           expect_count    = 0;
+  int           layer_count     = 1;
+  bit           case_has_regs   = 1'b0;
+  longint       case_start_edge = 0;
 
   function automatic bit file_exists(string path);
     int handle;
@@ -454,6 +456,7 @@ module pea_tile_tb;
     string folder;
     folder = {case_root, "/", name, "/"};
     case_name = name;
+    case_start_edge = edge_count;
     foreach (case_config[index]) case_config[index] = '0;
     foreach (case_regs[index]) case_regs[index] = '0;
     foreach (case_west[index]) case_west[index] = '0;
@@ -756,6 +759,56 @@ module pea_tile_tb;
       expect_register(ADDRESS_COUNT0 + 8'(4 * index), case_regs[5 + index], 32'h0000_FFFF, $sformatf("COUNT%0d", index));
     end
     expect_register(ADDRESS_DROPS, case_regs[9], 32'h0000_FFFF, "DROPS");
+    expect_register(ADDRESS_PERF_MACS, case_regs[10], 32'hFFFF_FFFF, "PERF_MACS");
+    check_window();
+    check_idle_status();
+  endtask
+
+  // Window figures within what the case allows
+  task automatic check_window();
+    logic [31:0] value;
+    longint      cycles;
+    longint      lane_cycles;
+    longint      rowlast_high;
+    axil_read(ADDRESS_PERF_CYCLES, value);
+    cycles      = longint'(value);
+    lane_cycles = cycles * 16 * longint'(pea_pkg::LANES);
+    if (cycles == 0 || cycles > edge_count - case_start_edge) begin
+      report_error($sformatf("PERF_CYCLES is %0d, expected 1 to %0d (edges since the case began)",
+                             cycles, edge_count - case_start_edge));
+    end
+    if (longint'(case_regs[10]) > lane_cycles) begin
+      report_error($sformatf("PERF_MACS %0d needs more than %0d lane cycles", case_regs[10], lane_cycles));
+    end
+
+    // Every layer starts with empty windows while words remain
+    axil_read(ADDRESS_PERF_STARVE, value);
+    if (value == 0 || longint'(value) > lane_cycles) begin
+      report_error($sformatf("PERF_STARVE is %0d, expected 1 to %0d", value, lane_cycles));
+    end
+
+    rowlast_high = 0;
+    for (int row = 0; row < 4; row++) begin
+      axil_read(ADDRESS_ROWLAST0 + 8'(4 * row), value);
+      if (longint'(value) > cycles) begin
+        report_error($sformatf("ROWLAST%0d is %0d, past PERF_CYCLES %0d", row, value, cycles));
+      end
+      if (longint'(value) > rowlast_high) begin
+        rowlast_high = longint'(value);
+      end
+    end
+    if ((case_regs[10] != 0) != (rowlast_high != 0)) begin
+      report_error($sformatf("highest ROWLAST is %0d with PERF_MACS %0d", rowlast_high, case_regs[10]));
+    end
+  endtask
+
+  // No layer left running, and the template and table still marked loaded
+  task automatic check_idle_status();
+    logic [31:0] value;
+    axil_read(ADDRESS_STATUS, value);
+    if (value[STATUS_LAYER_BUSY] || !value[STATUS_TEMPLATE_READY] || !value[STATUS_TABLE_READY]) begin
+      report_error($sformatf("STATUS 0x%02h after the case, expected LAYER_BUSY clear and both loads ready", value[7:0]));
+    end
   endtask
 
   // Index of the beat that ends the first frame
@@ -772,10 +825,12 @@ module pea_tile_tb;
   // second LAYER value is written once the first layer has taken its commit,
   // and before the second frame, whose first beat samples W and H.
   task automatic run_case(input string name);
-    int frame_end;
+    int          frame_end;
+    logic [31:0] layers_before;
     if (!load_case(name)) begin
       return;
     end
+    axil_read(ADDRESS_LAYERS, layers_before);
     expect_results(0, expect_count);
     axil_write(ADDRESS_LAYER, case_config[0]);
     axil_write(ADDRESS_CTRL, COMMIT);
@@ -800,6 +855,7 @@ module pea_tile_tb;
     end
     wait_outputs({"case ", name});
     check_case_registers();
+    expect_layers(int'(layers_before[15:0]) + layer_count, {"after case ", name});
   endtask
 
   // Performance registers of the last window

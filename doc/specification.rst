@@ -49,11 +49,12 @@ Level          Units                                                      Macros
                packer, staging banks, east result streamer
 =============  =========================================================  ======  ===============
 
-The package constant ``LANES`` is the number of MAC lanes in each PE. It is 2
-or 4, because a 16-byte output line must hold a whole number of filter groups.
-A hardened partition is instantiated without parameter overrides, so ``LANES``
-is set in the package alone. A filter group holds ``GROUP = 4 * LANES``
-filters, one for each lane of one PE row.
+The package constant ``LANES`` is the number of MAC lanes in each PE. It can
+be 2 or 4, because a 16-byte output line must hold a whole number of filter
+groups. A hardened partition is instantiated without parameter overrides, so
+``LANES`` is set in the package alone. It is 2, the setting nearest the cell
+estimates at the first synthesis, so the peak is 32 MACs a cycle. A filter
+group holds ``GROUP = 4 * LANES`` filters, one for each lane of one PE row.
 
 3 Layer
 =======
@@ -485,3 +486,86 @@ at least 160 ps of setup slack in the base revision and the stage before it at
 least 120 ps, for the rounding of the ECO revision.
 
 SLVT cells are at most 28% of the cells at every level.
+
+11 Power Grid
+=============
+
+The partitions carry their grid on M1 and M2 rails with straps on M5 and M6,
+and their M6 straps are their supply pins. The top owns the grid from M7 to
+M9, with M8 and M9 for power alone, and joins the partitions' M6 straps from
+M7. The tile is fed from the chip's bump grid, one VDD and one VSS bump in
+every 40 x 40 um cell with a 16 um pad under each, so sign-off's sources are
+the points of the M9 straps under each pad.
+
+The static drop budget of 3% of the supply is split between the levels,
+because their drops add: 2.7% for the top grid from the bumps to the
+partitions' pins, and 0.3% inside each partition, whose M6 pins are fed along
+their whole length. The macro powers taken for the drop are those of the
+requirements.
+
+==================  =======  ========
+Macro               Power    Count
+==================  =======  ========
+fakeram_256x128     6.0 mW   4
+fakeram_256x64      4.0 mW   7
+fakeregfile_64x64   3.0 mW   16
+fakeram7_256x32     2.5 mW   2
+==================  =======  ========
+
+12 ECO Provision
+================
+
+After the netlist is frozen, one functional change lands in the drain: the
+requantizer rounds half to even instead of truncating, as section 7.3 states
+for the ECO revision. The change adds the round bit and the sticky bit of each
+of the four lanes in eight new flops beside the last requantizer stage, and
+about 120 gates that add the rounding increment to the shifted value ahead of
+the bias. The latency is unchanged. The base revision keeps 160 ps of setup
+slack at the last requantizer stage and 120 ps at the stage before it, with
+placement room around both, so that the change closes by resizing and by
+moving at most 2% of the drain's cells. The new flops join existing clock
+leaves and the drain's scan chains, and nothing outside the drain's logic
+changes.
+
+13 Floorplan
+============
+
+The tile is a rectangle of 541.296 x 274.320 um (1.97 to 1), long west to
+east in the order of the data flow. The front end, its banks, the instruction
+store and the control sit in the west region, the four PE columns side by
+side in the middle and the drain at the east. Channels of 11.664 um lie
+between the partitions and of 10.8 um along the north and south edges, all on
+the grid of rows and M4 tracks and within the 12 um limit. The regions are
+below. Coordinates are of the lower left corner, in um.
+
+==================  ===========  ===========  ===========================================
+Region              x            Size         Contents
+==================  ===========  ===========  ===========================================
+West region         0            53.568 wide  front end, banks, instruction store, control
+Column k            65.232 +     88.992 x     ``pea_column``, k = 0 to 3
+                    100.656 k    252.720
+Drain               467.856      61.776 x     ``pea_drain``
+                                 252.720
+North channel       53.568       10.8 high    row buses, template, weights, pipeline
+South channel       53.568       10.8 high    result buses, pass-through stage
+East strip          529.632      11.664 wide  east port registers
+==================  ===========  ===========  ===========================================
+
+The partitions stand at y = 10.8 um. Their outlines follow from the first
+synthesis at ``LANES`` = 2 (``flow/outline.tcl`` writes them into
+``flow/floorplan.mk``). A column holds 9,241 um2 of cells and 2,341 um2 of
+macros, which at 53% utilization needs 21,853 um2 of core, so at the chosen
+height of 252.72 um it is 88.992 um wide. The drain holds 4,571 um2 of cells
+and 3,511 um2 of macros, which at 54% needs 61.776 um of width. The height was
+chosen so that the tile comes out near 2 to 1 with these widths.
+
+Top-level signals cross the partitions only on M7, which is vertical, so all
+west to east buses run in the north and south channels. A column takes its
+row, template and weight buses on its north edge and gives its result bus on
+its south edge. Inside a column the four PEs are stacked north to south, each
+with its partial-sum buffer against its own logic, and the two weight stores
+sit at mid-height. Every macro's pins, all on its left edge, face the logic
+that uses them. The ``west_`` and ``east_pass_`` pins are at the south end of
+their edges at the same heights and in the same order, the result pins in the
+middle of the east edge, and the load, register, clock and reset pins on the
+north edge above the west region. The scan pins are on the south edge.

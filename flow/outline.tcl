@@ -7,9 +7,10 @@ package require json
 
 set build $::env(BUILD_DIR)
 
-# Column height of the tile plan, on the 2.16 um grid of rows and M4 tracks.
-# Channels stay under 12 um on the same grids.
-set column_height 181.44
+# Column height for a tile of about 2 to 1 at the synthesized areas, on the
+# 2.16 um grid of rows and M4 tracks. Channels stay under 12 um on the same
+# grids.
+set column_height 252.72
 set channel_x     11.664
 set channel_y     10.8
 set east_strip    11.664

@@ -20,4 +20,7 @@ place_checks           pea_column  checks                                       
 place_levels           pea_column  repair      22.8     0.0                                10,401
 place_levels           pea_drain   repair      98.9     0.0                                4,893
 place_levels           pea_tile    repair      -262.5   -8316.7                            4,000
+floorplan_aspect       pea_column  repair      20.3     0.0                                10,437
+floorplan_aspect       pea_drain   repair      81.8     0.0                                4,917
+floorplan_aspect       pea_tile    repair      -348.8   -23123.6                           3,876
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

@@ -37,7 +37,19 @@ Column WNS (ps)     22.8                    20.3
 Drain WNS (ps)      98.9                    81.8
 Column placed util  58.3%                   58.4%
 Drain placed util   55.9%                   56.0%
+Tile WNS (ps)       -262.5                  -348.8
+Tile TNS (ps)       -8,316.7                -23,123.6
 ==================  ======================  ======================
+
+The tile still fails on its port paths. Its worst endpoints are
+``east_res_tvalid`` (-348.8 ps) and ``east_pass_tvalid`` (-322.2 ps), whose
+valid outputs are gated by the synchronized core reset after their last
+register, and about 170 port register inputs (-269.7 ps at worst) fed from
+the ready inputs through the enables of the registered skid buffers. The
+skid buffers now drive their outputs straight from a register (commit
+25bc82c), which cleared the ``east_res`` data outputs. Holding the port
+registers next to their pins and giving each edge a local reset are the
+next fixes.
 
 4 Not Checked
 =============

@@ -81,29 +81,52 @@ set port_y     [expr {[$port_box yMin] - 4000}]
 set region_sinks [dict create west {} north {} south {} east {}]
 foreach iterm [$port_net getITerms] {
   lassign [$iterm getAvgXY] found x y
-  if {$x < $zone_left} {
-    set region west
-  } elseif {$x > $zone_right} {
-    set region east
-  } elseif {$y - $zone_low < $zone_high - $y} {
-    set region south
-  } else {
-    set region north
-  }
-  dict lappend region_sinks $region $iterm
+  dict lappend region_sinks [clock_region [partition_zone] $x $y] $iterm
 }
 
-set east_feed $port_net
-foreach {index x} [list 0 $channel_end 1 [expr {($zone_left + $zone_right) / 2}]] {
-  set trunk [clock_net clk_east_trunk_$index]
-  clock_buffer clk_east_trunk_$index $x $south_middle $east_feed $trunk
-  set east_feed $trunk
+# The south and east roots hang from spines of root buffers, one every
+# 40 um, from the clock port: down the west region to the south channel's
+# west end, and along the north channel to the middle of the east strip.
+# Fed by two trunk buffers along the south channel, the east strip's clock
+# was mostly wire and scaled apart from the other regions between corners
+# (after route it reached the east strip 79 ps before the west region at
+# SS and at the same time at FF). With 40 um spans a stage of BUFx12 is
+# about 30 ps of cell and 4 ps of wire at SS, so every region's insertion
+# delay is mostly cells.
+proc clock_spine {name points feed} {
+  set step      [ord::microns_to_dbu 40.0]
+  set travelled 0
+  set next_stop $step
+  set index     0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next_stop < $travelled + $length} {
+      set fraction [expr {double($next_stop - $travelled) / $length}]
+      set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+      set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+      set net [clock_net ${name}_$index]
+      clock_buffer ${name}_$index $x $y $feed $net
+      set feed $net
+      incr index
+      incr next_stop $step
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  puts "Clock spine $name: $index buffers over [format %.1f [ord::dbu_to_microns $travelled]] um"
+  return $feed
 }
+
+set east_x      [expr {($zone_right + [$core xMax]) / 2}]
+set east_middle [expr {($zone_low + $zone_high) / 2}]
+set south_feed [clock_spine clk_south_spine [list $port_x $port_y $port_x $south_middle \
+                                              $channel_end $south_middle] $port_net]
+set east_feed  [clock_spine clk_east_spine [list $port_x $port_y $port_x $north_middle \
+                                             $east_x $north_middle $east_x $east_middle] $port_net]
 set region_roots [dict create \
   west  [list $port_x $port_y $port_net] \
   north [list $channel_end $north_middle $port_net] \
-  south [list $channel_end $south_middle $port_net] \
-  east  [list [expr {($zone_right + [$core xMax]) / 2}] $south_middle $east_feed]]
+  south [list $channel_end $south_middle $south_feed] \
+  east  [list $east_x $east_middle $east_feed]]
 
 set region_pins [dict create]
 set clock_nets  {}

@@ -125,11 +125,9 @@ report_timing_summary
 # Legalizing and routing the repaired nets again changes the wires of
 # some clock branches, as in the partitions, so hold is repaired again
 # until it is met at FF, for three rounds at most. The rounds may cost
-# setup. The east strip's trunk is mostly wire and the other regions'
-# delay chains are cells, so the two scale apart between corners. The
-# east strip's input registers are clocked up to 77 ps after the west
-# region's at FF, and hold repair left them at -30.9 ps rather than touch
-# their setup.
+# setup. With the east strip fed by two trunk buffers, its input
+# registers were clocked up to 77 ps after the west region's at FF, and
+# hold repair left them at -30.9 ps rather than touch their setup.
 set rounds 0
 while {$rounds < 3} {
   set worst [sta::time_sta_ui [sta::worst_slack_scene ff min]]

@@ -128,6 +128,20 @@ proc partition_zone {} {
   return [list $left $right $low $high]
 }
 
+# Clock region of a point, given the box of partition_zone: west or east
+# of the partitions, or the nearer of the north and south channels
+proc clock_region {zone x y} {
+  lassign $zone left right low high
+  if {$x < $left} {
+    return west
+  } elseif {$x > $right} {
+    return east
+  } elseif {$y - $low < $high - $y} {
+    return south
+  }
+  return north
+}
+
 # ======================================================================
 # Cells stranded beside the partitions
 # ======================================================================

@@ -484,7 +484,121 @@ none, so ``runs/pea_tile_routed.png`` was drawn from a stream of the
 tile's own cells and wires, with the partitions and SRAMs left as empty
 cells.
 
-6 Not Checked
+6 Clock Spines
+==============
+
+6.1 Cause
+---------
+
+The extracted arrivals of the routed tile of section 5, by region
+(``_clk`` registers of the top, mean at SS and FF, each corner read in a
+session of its own with ``final.spef``), show the east strip's clock
+scaling apart from the others. The global route figures of the same run
+differ from the extracted ones by up to 60 ps in the east strip.
+
+==========  ===========  ===========  ===========  ===========
+Region      SS grt (ps)  SS ext (ps)  FF grt (ps)  FF ext (ps)
+==========  ===========  ===========  ===========  ===========
+West        748.8        730.0        445.5        435.6
+South       730.8        717.8        460.4        455.3
+East        710.7        651.0        474.9        435.4
+North       769.3        779.2        478.9        485.0
+==========  ===========  ===========  ===========  ===========
+
+The clock port lies at the north-west corner, and the east strip was fed
+by two trunk buffers along the south channel, 766 um of wire in three
+spans. A span of 230 um is mostly wire, whose delay stays the same
+between corners while the cells of the west region's delay chain speed
+up at FF. The tree stage's estimate of the east strip's mean arrival at
+SS (728.1 ps) was also 77.1 ps above the extracted one.
+
+6.2 Fix
+-------
+
+``flow/cts_tile.tcl`` now feeds the south and east roots from spines of
+root buffers (``BUFx12``) placed every 40 um from the clock port: down
+the west region to the south channel's west end (7 buffers over 294 um),
+and along the north channel to the middle of the east strip (15 buffers
+over 631 um), which is shorter than the way along the south channel. A
+stage is then about 30 ps of cell and 4 ps of wire at SS. The east root
+also stands in the middle of its strip instead of at its south end, where
+the legalizer had moved it 79 um. A first trial fed both roots from one
+spine along the south channel (19 buffers) and put the east strip's mean
+arrival at 960 ps at SS, so the other regions got up to 24 delay
+buffers. It was stopped after global route.
+
+6.3 Figures
+-----------
+
+Run 10 rebuilt the clock tree and global route stages (``make tile-grt
+TILE_VIEWS_FROM=``) from the placement of run 9, on the same placed
+abstracts and scratch views. The region means below come from the
+databases of each stage, with the clocks propagated, at SS and FF in
+sessions of their own (placement estimate for the tree stage, global
+route estimate after it).
+
+==========  ==========  ==========  ==========  ==========
+Region      SS tree     SS grt      FF tree     FF grt
+==========  ==========  ==========  ==========  ==========
+West        791.9       811.8       476.8       482.4
+South       787.0       819.9       490.4       506.1
+East        783.6       853.0       477.6       519.9
+North       785.9       830.1       483.9       510.9
+==========  ==========  ==========  ==========  ==========
+
+After global route the east strip lies 41.2 ps after the west region at
+SS and 37.5 ps after it at FF. In run 9 it lay 38.1 ps before it at SS
+and 29.4 ps after it at FF. The gap between corners fell from 67.5 ps to
+3.7 ps, and what remains is an offset of the same sign at both corners:
+every region arrived 20 to 70 ps later after global route than the tree
+stage estimated, the east strip the most. The partitions' clock pins are
+reached from 233.2 ps (column 0) to 423.1 ps (drain) at SS on the tree
+stage's database, as before.
+
+The tree stage delayed the west region by 17 buffers, the north channel
+by 17 and the south channel by 6 to meet the east strip at 783.8 ps, the
+partition branch by 3 and ``axil_clk`` by 28. The global route stage
+ended without overflow and with hold met at FF (+6.5 ps with
+``scan_en`` free) after one round, and with setup at SS in ``func`` at
+-297.7 ps and -79,252.5 ps over 681 endpoints, against -281.4 ps and
+-43,489.1 ps over 416 endpoints in run 9. The misses at SS, counted on
+that database with the constraints read again (670 endpoints), are
+listed below.
+
+==============  ==========  ==========  ==========  ==========
+Region          Below -200  -200..-100  -100..-44   -44..0
+==============  ==========  ==========  ==========  ==========
+East strip      264         16          1
+Partition pins  1           1           6           57
+West region                             33          271
+North channel                           3           10
+South channel                                       7
+==============  ==========  ==========  ==========  ==========
+
+6.4 Stand-in Views
+------------------
+
+The worst east strip path runs from ``east_res_tready`` to ``_43787_``
+(-273.0 ps) through three of the kit's hold delay cells (332 ps at SS),
+which the tree stage put on a gate shared with the path from the drain's
+``out_tdata`` outputs. At FF that path leaves the drain 68.6 ps after its
+clock pin in the scratch view, which was made from the placed drain,
+while the drain's routed view gives 216.8 ps for the same arc, because
+it includes the drain's own clock tree. The hold cells on the paths from
+the partitions' outputs are therefore an artefact of the scratch views,
+and they cost the east strip's input paths their setup. The tile is
+to be built again on the routed views of both partitions.
+
+.. code-block:: text
+
+     1   68.6  334.4 ^ u_drain/out_tdata[56] (pea_drain)
+     1   32.3  366.6 ^ hold18875/Y (HB4xp67_ASAP7_75t_L)
+     1   33.1  399.8 ^ hold16981/Y (HB4xp67_ASAP7_75t_L)
+     1   34.1  433.9 ^ hold15192/Y (HB4xp67_ASAP7_75t_L)
+     1   33.7  467.6 ^ hold14669/Y (HB4xp67_ASAP7_75t_L)
+     2   37.1  504.7 ^ hold15193/Y (HB4xp67_ASAP7_75t_L)
+
+7 Not Checked
 =============
 
 Every figure in this record comes from the placed abstracts of the
@@ -505,3 +619,13 @@ run 9, and the box around the partitions became the procedure
 databases of the placement to global route stages were then marked as
 current, so the route and the final database above come from the
 databases of run 9.
+After run 10, one comment of ``flow/grt_tile.tcl`` (on the east strip's
+trunk) was reworded and its global route database marked as current
+again, and the region test of ``flow/cts_tile.tcl`` became the procedure
+``clock_region`` of ``flow/ports_tile.tcl``, shared with the measuring
+script, after which the databases from placement to global route were
+marked as current. The region means of section 6 come from
+``scripts/tile_regions.tcl``, run by hand on each database, and are not
+part of the flow. Run 10's clock tree and global route databases replace
+those of run 9, whose routed and final databases were kept until the
+route of run 10.

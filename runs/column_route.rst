@@ -230,9 +230,52 @@ the 47 GB of the machine. The column therefore has no routed database.
 Its detailed route alone needs about 28 GB, so it must run with no other
 large job beside it.
 
-9 Not Checked
-=============
+9 Fourth Detailed Route
+=======================
 
-No detailed route of the column has ended, so the column has no final
-database, GDS, views or sign-off run, and its extracted slack is unknown.
+The column's detailed route was started again from the same hold stage
+database with eleven threads (``make column-route THREADS=11``), with no
+other large job on the machine. The tile's clock tree and global route
+stages ran beside it on four threads, and up to 26 GB stayed free. Pin
+access took 7 min 33 s and track assignment 50 s. The first pass left
+27,762 violations again, the same count as the third route's on eight
+threads.
+
+===========  ==============  ===============  ==========
+Pass         Time (h:min)    Violations left  Peak (GB)
+===========  ==============  ===============  ==========
+0            0:59            27,762           24.9
+1            1:27            4,923            28.8
+2            1:18            3,705            28.8
+3            0:49            256              28.8
+4            0:12            54               28.8
+5            0:03            10               28.8
+6            0:01            10               28.8
+===========  ==============  ===============  ==========
+
+After the second pass most violations were metal spacing on M3 and end
+of line keep-out on M2 to M4.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    103      0     91      0      5      0
+   EOL                  0     96      0     73      0     45      0     19      0      0
+   Metal Spacing       16     48      0    979      0     89      0     65      0      4
+   Recheck             18    360      0    269      0     34      0      0      0      0
+   Short                0    102      4    191      0     60      1     10      1      1
+   eolKeepOut           0    462      0    258      0    222      0     75      0      3
+
+The last ten after the sixth pass are seven metal spacing and two end of
+line keep-out violations on M3 and one on M2. The seventh pass, the
+router's first on its stubborn tiles, had run for 15 min with those ten
+when this record was written, 5 h 15 min after the start, so the route
+has not ended.
+
+10 Not Checked
+==============
+
+No detailed route of the column had ended when this record was written,
+so the column has no final database, GDS, views or sign-off run, and its
+extracted slack is unknown.
 The hold stage's figures are global route estimates.

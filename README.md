@@ -24,7 +24,11 @@ every check in both modes (SIGNOFF PASS, setup +31.1 ps at SS, hold +7.3 ps
 at FF). The PE column meets setup and hold at global route, but none of its
 detailed routes has ended, so it has no GDS or sign-off run. The tile has
 been placed, clocked and routed without violations on placed views of the
-partitions, and its timing, GDS and sign-off are open.
+partitions (flow of commit `2ec3de3`), and its timing, GDS and sign-off are
+open. Its clock tree now feeds the south channel and the east strip through
+spines of buffers (commit `e76af8e`), which keeps the east strip's arrival
+in step with the west region at SS and FF; that tree was taken through
+global route only.
 
 ## RTL Freeze
 
@@ -72,10 +76,10 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   of the PE rows costs the rest (design review R13 and R14). Dealing rows
   by cost across the whole layer gained 0.4 points and was not kept.
 - The PE column is not routed. Its global route and hold stage meet setup
-  (+6.4 ps at SS) and hold (+9.9 ps at FF). Its third detailed route needs
-  about 28 GB and took 1 h 15 min for its first pass on eight threads
-  (27,762 violations). It was stopped in its second pass (10,027 violations
-  at 90%) when the machine ran out of memory with other runs beside it
+  (+6.4 ps at SS) and hold (+9.9 ps at FF). Its fourth detailed route ran
+  alone on eleven threads in up to 28.8 GB and went from 27,762 violations
+  after the first pass to 10 after the sixth (5 h in); it had not ended
+  when this README was written
   ([runs/column_route.rst](runs/column_route.rst)).
 - The tile was routed without violations on placed views of the
   partitions with stand-in clock figures (global route without overflow,
@@ -83,9 +87,16 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   misses by 313.5 ps, and hold by 11.1 ps at FF and 36.3 ps at SS. The
   worst setup endpoints are the east strip's registers and the worst FF
   hold misses its outputs, because the east strip's clock, mostly wire,
-  scales apart from the west region's buffer chains between corners
-  ([runs/tile_route.rst](runs/tile_route.rst)). Its GDS and sign-off run
-  need the column's layout and views. Synthesis merges the four columns'
+  scaled apart from the west region's buffer chains between corners
+  ([runs/tile_route.rst](runs/tile_route.rst), run 9). With the spines of
+  run 10, the east strip lies 41.2 ps after the west region at SS and
+  37.5 ps after it at FF after global route, where setup at SS is
+  -297.7 ps. The worst east strip paths carry hold delay cells that the
+  stand-in views call for: their partition output arcs leave out the
+  partitions' own clock trees (68.6 ps from the drain's clock pin at FF,
+  against 216.8 ps in its routed view). The tile is to be built again on
+  the routed views, and its GDS and sign-off run need the column's layout
+  and views. Synthesis merges the four columns'
   copies of the north registers, which leaves the wire count in the north
   channel unchanged.
 - Flat timing across the levels has not been run on routed data, because

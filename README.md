@@ -132,7 +132,9 @@ pattern through every chain of a routed level, which passes on the signed-off
 drain),
 `scripts/flat_timing.sh` (the levels timed together, and two abutted tiles),
 `scripts/clock_arrivals.sh` (clock arrival at the port and partition boundary
-registers) and `scripts/passthrough_latency.sh`.
+registers), `scripts/tile_regions.tcl` (mean clock arrival in each region of
+the tile, run in OpenROAD with a stage's environment) and
+`scripts/passthrough_latency.sh`.
 
 ## Build
 

@@ -251,6 +251,7 @@ Pass         Time (h:min)    Violations left  Peak (GB)
 4            0:12            54               28.8
 5            0:03            10               28.8
 6            0:01            10               28.8
+7            0:19            0                28.8
 ===========  ==============  ===============  ==========
 
 After the second pass most violations were metal spacing on M3 and end
@@ -266,16 +267,35 @@ of line keep-out on M2 to M4.
    Short                0    102      4    191      0     60      1     10      1      1
    eolKeepOut           0    462      0    258      0    222      0     75      0      3
 
-The last ten after the sixth pass are seven metal spacing and two end of
+The last ten after the sixth pass were seven metal spacing and two end of
 line keep-out violations on M3 and one on M2. The seventh pass, the
-router's first on its stubborn tiles, had run for 15 min with those ten
-when this record was written, 5 h 15 min after the start, so the route
-has not ended.
+router's first on its stubborn tiles, removed them, and the route ended
+with no violation and no antenna violation after 5 h 9 min of detailed
+routing (5 h 19 min for the stage). The final stage (``make
+column-final THREADS=14``, fill and extraction) then gave the figures
+below, setup at SS in ``func`` and hold with ``scan_en`` at 0 and free.
+
+.. code-block:: text
+
+   func        setup WNS      setup TNS    failing     hold WNS       hold TNS    failing
+   ss               13.1            0.0          0         20.3            0.0          0
+   ff              320.9            0.0          0         -1.1           -1.1          1
+   scan_en free
+   ss             -308.9      -970780.3       7983         20.3            0.0          0
+   ff                9.8            0.0          0         -1.1           -1.1          1
+
+Setup at SS is met by 13.1 ps. One endpoint misses hold at FF by 1.1 ps,
+and 96 register data pins exceed the 320 ps slew limit, the worst at
+373.4 ps (``_127453_/D``). The setup figures with ``scan_en`` free time
+the shift paths at the functional period and are not a sign-off figure.
+Both misses need a repair stage on the routed database, which the flow
+does not have yet.
 
 10 Not Checked
 ==============
 
-No detailed route of the column had ended when this record was written,
-so the column has no final database, GDS, views or sign-off run, and its
-extracted slack is unknown.
-The hold stage's figures are global route estimates.
+The column's views and sign-off run were not finished when this record
+was written, so its DRC, LVS, drop and sign-off timing are unknown. The
+hold miss and the slew violations of the final stage were not traced to
+their paths. The GDS was written (``make column-final``) but not drawn
+as a picture.

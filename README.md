@@ -21,8 +21,9 @@ the plan (R1 to R19 in [doc/design_review.rst](doc/design_review.rst)).
 The drain is signed off. Built from the frozen RTL with the flow of commit
 `acae371` through scan, clock tree, routing and GDS, its sign-off run passes
 every check in both modes (SIGNOFF PASS, setup +31.1 ps at SS, hold +7.3 ps
-at FF). The PE column meets setup and hold at global route, but none of its
-detailed routes has ended, so it has no GDS or sign-off run. The tile has
+at FF). The PE column is routed with a GDS (flow of commit `acae371`),
+with setup met at SS and a hold miss of 1.1 ps at FF, and has no sign-off
+run yet. The tile has
 been placed, clocked and routed without violations on placed views of the
 partitions (flow of commit `2ec3de3`), and its timing, GDS and sign-off are
 open. Its clock tree now feeds the south channel and the east strip through
@@ -48,8 +49,8 @@ figures come from the RTL of commit `5648186` and the flow of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +6.4 ps at global route; tile open, see below | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column +9.9 ps at global route | `drain_route`, `column_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (extracted, final stage); tile open, see below | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (extracted, final stage) | `drain_route`, `column_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat | `test=passthrough` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -60,12 +61,12 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Outline | near 2 to 1, long west to east | 541.296 x 274.320 um, 1.97 to 1 | `floorplan_aspect` |
 | Utilization at floorplan | 53% columns, 54% drain | 53.0%, 53.8%; drain 57% after routing, column 62% after its tree | `floorplan_aspect`, `drain_route`, `column_route` |
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain routed on M2 to M6, tile on M2 to M7 | `drain_route`, `tile_route` |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.0% column, 0.0% drain, 2.3% tile (placed) | `floorplan_aspect` |
 | Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `tile_ir` |
 | Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off) | `drain_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; tile: 0 router violations on placed partition views, no DRC or LVS run | `drain_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, no DRC or LVS run yet; tile: 0 router violations on placed partition views, no DRC or LVS run | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -75,11 +76,12 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   selector bounds a lane near 72% at the stated densities, and the lock step
   of the PE rows costs the rest (design review R13 and R14). Dealing rows
   by cost across the whole layer gained 0.4 points and was not kept.
-- The PE column is not routed. Its global route and hold stage meet setup
-  (+6.4 ps at SS) and hold (+9.9 ps at FF). Its fourth detailed route ran
-  alone on eleven threads in up to 28.8 GB and went from 27,762 violations
-  after the first pass to 10 after the sixth (5 h in); it had not ended
-  when this README was written
+- The PE column is routed without violations (fourth detailed route,
+  alone on eleven threads, seven passes in 5 h 9 min, up to 28.8 GB) and
+  has a GDS. Its extracted setup at SS is +13.1 ps, but one endpoint
+  misses hold at FF by 1.1 ps and 96 register data pins exceed the 320 ps
+  slew limit (worst 373.4 ps), which need a repair stage on the routed
+  database. Its views and sign-off run were not finished
   ([runs/column_route.rst](runs/column_route.rst)).
 - The tile was routed without violations on placed views of the
   partitions with stand-in clock figures (global route without overflow,

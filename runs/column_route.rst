@@ -297,5 +297,5 @@ does not have yet.
 The column's views and sign-off run were not finished when this record
 was written, so its DRC, LVS, drop and sign-off timing are unknown. The
 hold miss and the slew violations of the final stage were not traced to
-their paths. The GDS was written (``make column-final``) but not drawn
-as a picture.
+their paths. ``runs/pea_column_routed.png`` is drawn from the GDS
+(``make column-routed-image``).

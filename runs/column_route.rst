@@ -289,13 +289,17 @@ and 96 register data pins exceed the 320 ps slew limit, the worst at
 373.4 ps (``_127453_/D``). The setup figures with ``scan_en`` free time
 the shift paths at the functional period and are not a sign-off figure.
 Both misses need a repair stage on the routed database, which the flow
-does not have yet.
+does not have yet. Two of the slew violations were read on the final
+database at SS with its parasitics: a placement buffer at (14, 182) um
+drives four data pins 110 um away at (18, 71) um through 33.2 fF of wire
+(``place8162``, ``BUFx3``), and another at (16, 179) um drives 24 data
+pins about 90 um away (``place8667``, ``BUFx6f``).
 
 10 Not Checked
 ==============
 
 The column's views and sign-off run were not finished when this record
 was written, so its DRC, LVS, drop and sign-off timing are unknown. The
-hold miss and the slew violations of the final stage were not traced to
-their paths. ``runs/pea_column_routed.png`` is drawn from the GDS
+hold miss was not traced to its path, and of the slew violations only
+the two above were read. ``runs/pea_column_routed.png`` is drawn from the GDS
 (``make column-routed-image``).

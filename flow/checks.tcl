@@ -30,8 +30,8 @@ foreach line [split $setup_messages "\n"] {
 # Every output and register input must have a setup check. check_setup
 # counts a lone -min delay as a constraint, so the slack itself is read. A
 # pin that a tie cell holds, or an output of a partition view with no arc
-# (a constant inside it), has nothing to check. Flop scan inputs are timed
-# in shift.
+# (a constant inside it), has nothing to check. Flop scan inputs and a
+# partition's scan_en, which func holds at 0, are timed in shift.
 proc held_constant {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -60,7 +60,7 @@ foreach port [all_outputs] {
   }
 }
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] in {SI SE}} {
+  if {[get_property $pin lib_pin_name] in {SI SE scan_en}} {
     continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]

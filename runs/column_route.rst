@@ -298,7 +298,8 @@ pins about 90 um away (``place8667``, ``BUFx6f``).
 10 Not Checked
 ==============
 
-The column's views and sign-off run were not finished when this record
+The column's views were written (``make column-views THREADS=14``, one
+corner a session), but its sign-off run had not ended when this record
 was written, so its DRC, LVS, drop and sign-off timing are unknown. The
 hold miss was not traced to its path, and of the slew violations only
 the two above were read. ``runs/pea_column_routed.png`` is drawn from the GDS

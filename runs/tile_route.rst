@@ -629,3 +629,12 @@ marked as current. The region means of section 6 come from
 part of the flow. Run 10's clock tree and global route databases replace
 those of run 9, whose routed and final databases were kept until the
 route of run 10.
+
+With the column's routed views written, the tile's rebuild on the routed
+views of both partitions (``make tile-grt``) first stopped in its
+placement checks: the routed views give each partition's ``scan_en`` a
+setup and hold check, which ``func`` holds at 0, so the check found five
+endpoints without a setup check. ``flow/checks.tcl`` now times a
+partition's ``scan_en`` in shift, as it does the flops' scan inputs, and
+the rebuild passed its placement checks. It had not reached the clock
+tree when this record was written.

@@ -81,7 +81,8 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   has a GDS. Its extracted setup at SS is +13.1 ps, but one endpoint
   misses hold at FF by 1.1 ps and 96 register data pins exceed the 320 ps
   slew limit (worst 373.4 ps), which need a repair stage on the routed
-  database. Its views and sign-off run were not finished
+  database. Its views were written (`make column-views`, one corner a
+  session); its sign-off run had not ended when this README was written
   ([runs/column_route.rst](runs/column_route.rst)).
 - The tile was routed without violations on placed views of the
   partitions with stand-in clock figures (global route without overflow,

@@ -299,8 +299,25 @@ pins about 90 um away (``place8667``, ``BUFx6f``).
 ==============
 
 The column's views were written (``make column-views THREADS=14``, one
-corner a session), but its sign-off run had not ended when this record
-was written, so its DRC, LVS, drop and sign-off timing are unknown. The
+corner a session). Its sign-off run (``signoff run
+signoff/pea_column.toml -j 11 --record``) had not ended when this record
+was written; DRC, drop, gate-level simulation and mutants were still
+running. The checks that had ended are listed below. LVS, equivalence,
+grid, parasitics, corners, placement, bench and coverage passed.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 82 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": res_lane[1]
+   FAIL  electrical   7 of 13 items passed, 301 s
+           fail slew/func/SS: 79 pins over; worst _127453_/D 0.3734 ns (at most 0.32), _127372_/D 0.3734 ns (at most 0.32)
+           fail slew/func/FF: 90 pins over; worst _126274_/D 0.3674 ns (at most 0.32), _127138_/D 0.3674 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 312 s
+           fail hold/func/FF: -0.001149 ns (at least 0), _115342_/QN to g_pe[0].u_pe.u_psum.u_buffer.u_macro/wdata_in[36]; 1 of 31919 endpoints miss, by 0.001149 ns in all
+   PASS  lvs          7 of 7 items passed, 474 s
+
+The hold miss ends at a data input of a partial sum SRAM. The constant
+output ``res_lane[1]`` was not looked into. The
 hold miss was not traced to its path, and of the slew violations only
 the two above were read. ``runs/pea_column_routed.png`` is drawn from the GDS
 (``make column-routed-image``).

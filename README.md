@@ -82,7 +82,9 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   misses hold at FF by 1.1 ps and 96 register data pins exceed the 320 ps
   slew limit (worst 373.4 ps), which need a repair stage on the routed
   database. Its views were written (`make column-views`, one corner a
-  session); its sign-off run had not ended when this README was written
+  session). Its sign-off run had not ended when this README was written;
+  of the checks that had ended, LVS passed and slew, FF hold and
+  structure (a constant output, `res_lane[1]`) failed
   ([runs/column_route.rst](runs/column_route.rst)).
 - The tile was routed without violations on placed views of the
   partitions with stand-in clock figures (global route without overflow,

@@ -59,6 +59,19 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the two chains by placement"
 
 # ======================================================================
+# Structure
+# ======================================================================
+
+# The result lane number is two bits wide so that the column's ports stay
+# the same for LANES of 2 to 4 (a hardened partition takes no parameter
+# overrides). With LANES = 2 its upper bit is always 0, and the drain does
+# not read the lane number.
+[[allow]]
+what   = "constant_output"
+names  = ["res_lane[1]"]
+reason = "the lane number is sized for four lanes; with LANES = 2 its upper bit is 0 (rtl/pea_pkg.sv), and the drain does not read it"
+
+# ======================================================================
 # Macros
 # ======================================================================
 

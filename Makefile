@@ -59,7 +59,7 @@ run_stage = @echo "pea_$(1): $(3)" && mkdir -p $(BUILD)/pea_$(1)/logs && \
         $(addprefix synth-,$(LEVELS)) \
         $(foreach level,$(LEVELS),$(level)-floorplan $(level)-grid $(level)-place \
                                   $(level)-repair $(level)-report $(level)-image $(level)-abstract) \
-        $(foreach level,$(PARTITIONS),$(level)-stitch $(level)-cts $(level)-grt $(level)-hold $(level)-route \
+        $(foreach level,$(PARTITIONS),$(level)-stitch $(level)-cts $(level)-grt $(level)-hold $(level)-route $(level)-eco \
                                       $(level)-final $(level)-routed-image signoff-$(level)) \
         $(foreach level,$(LEVELS),$(level)-views)
 
@@ -80,6 +80,7 @@ help:
 	@echo "make LEVEL-grt          global route with timing repair"
 	@echo "make LEVEL-hold         hold repair rounds on the global route"
 	@echo "make LEVEL-route        detailed route"
+	@echo "make LEVEL-eco          slew and hold repair on the routed database, incremental route (column)"
 	@echo "make LEVEL-final        fill, final database, netlist and GDS"
 	@echo "make LEVEL-views        LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC"
 	@echo "make LEVEL-routed-image layout picture in runs/"
@@ -177,8 +178,27 @@ $(BUILD)/pea_%/hold.odb: $(BUILD)/pea_%/grt.odb flow/hold.tcl flow/reports.tcl $
 $(BUILD)/pea_%/routed.odb: $(BUILD)/pea_%/hold.odb flow/route.tcl $(STAGE_FILES)
 	$(call run_stage,$*,route,route)
 
-$(BUILD)/pea_%/final.odb: $(BUILD)/pea_%/routed.odb flow/final.tcl flow/reports.tcl $(STAGE_FILES)
-	$(call run_stage,$*,final,final)
+# Repair stage on the routed database, for levels whose routed timing or
+# slew misses sign-off: extraction in a session of its own, then repair
+# and an incremental route of the touched nets.
+$(BUILD)/pea_%/routed.spef: $(BUILD)/pea_%/routed.odb flow/extract.tcl $(STAGE_FILES)
+	$(call run_stage,$*,extract,extract)
+
+$(BUILD)/pea_%/eco_placed.odb: $(BUILD)/pea_%/routed.odb $(BUILD)/pea_%/routed.spef flow/eco.tcl \
+                               flow/reports.tcl $(STAGE_FILES)
+	$(call run_stage,$*,eco,eco)
+
+$(BUILD)/pea_%/eco.odb: $(BUILD)/pea_%/eco_placed.odb flow/eco_route.tcl $(STAGE_FILES)
+	$(call run_stage,$*,eco_route,eco_route)
+
+# The database that the final stage fills: the repaired one where a level
+# has a repair stage
+FINAL_INPUT_column := eco.odb
+FINAL_INPUT_drain  := routed.odb
+FINAL_INPUT_tile   := routed.odb
+
+$(BUILD)/pea_%/final.odb: $(BUILD)/pea_%/$$(FINAL_INPUT_$$*) flow/final.tcl flow/reports.tcl $(STAGE_FILES)
+	$(call run_stage,$*,final,final,FINAL_INPUT=$(FINAL_INPUT_$*))
 
 $(BUILD)/pea_%/final.gds: $(BUILD)/pea_%/final.odb flow/stream.py
 	@echo "pea_$*: GDS"
@@ -206,6 +226,7 @@ $(foreach level,$(PARTITIONS),$(level)-grt):    %-grt:    $(BUILD)/pea_%/grt.odb
 $(foreach level,$(PARTITIONS),$(level)-hold):   %-hold:   $(BUILD)/pea_%/hold.odb
 	@cat $(BUILD)/pea_$*/reports/hold_flow_slack.rpt
 $(foreach level,$(PARTITIONS),$(level)-route):  %-route:  $(BUILD)/pea_%/routed.odb
+$(foreach level,$(PARTITIONS),$(level)-eco):    %-eco:    $(BUILD)/pea_%/eco.odb
 $(foreach level,$(PARTITIONS),$(level)-final):  %-final:  $(BUILD)/pea_%/final.gds
 	@cat $(BUILD)/pea_$*/reports/final_slack.rpt
 

@@ -6,6 +6,9 @@
 set ::env(CORNERS) {ss ff}
 set ::clock_tree_built 1
 set stage_input routed.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+  set stage_input $::env(FINAL_INPUT)
+}
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 

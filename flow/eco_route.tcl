@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl
+# Detailed route of the nets that the repair stage touched
+# ----------------------------------------------------------------------
+
+set stage_input eco_placed.odb
+source $::env(FLOW_DIR)/load.tcl
+
+set reports $level_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# The router keeps the wires that the repair stage left and routes the
+# rest along the incremental global route's guides, which the database
+# holds.
+#
+# A pin of a net that was not touched can still come out without access
+# points (DRT-1231), and the router then stops at the end of its first
+# pass. The wires of its net are removed and the route is run again, at
+# most three times.
+set attempt 0
+while {[catch {tee -variable route_messages [list detailed_route \
+         -output_drc $reports/eco_drc.rpt -output_maze $level_dir/logs/eco_maze.log \
+         -drc_report_iter_step 10 -verbose 1]} failure]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
+  incr attempt
+  if {![llength $pins] || $attempt > 3} {
+    error "detailed route failed: $failure"
+  }
+  set destroyed 0
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access;\
+        $destroyed more wires removed"
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires"
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+report_design_area
+
+write_db $level_dir/eco.odb

@@ -598,7 +598,112 @@ to be built again on the routed views of both partitions.
      1   33.7  467.6 ^ hold14669/Y (HB4xp67_ASAP7_75t_L)
      2   37.1  504.7 ^ hold15193/Y (HB4xp67_ASAP7_75t_L)
 
-7 Not Checked
+7 Routed Partition Views
+========================
+
+7.1 Runs
+--------
+
+The tile was built again from its floorplan on the routed views of both
+partitions (``make tile-grt THREADS=4``): the column's views of its fourth
+route (written at 04:33) and the drain's views of the flow of commit
+``acae371``. The placement checks passed (section 8). The clock tree stage
+measured the regions' mean arrivals at SS before balancing as below, and
+put buffers ahead of the earlier roots.
+
+=======  ==================  ==============  ==================
+Region   Mean arrival (ps)   Buffers ahead   After (ps)
+=======  ==================  ==============  ==================
+west     379.5               17              772.9
+north    421.7               16              790.9
+south    624.0               7               790.6
+east     780.3               0               780.3
+=======  ==================  ==============  ==================
+
+The mean arrival at the top's ``clk`` flops was then 776.9 ps against
+670.7 ps at the partitions' flops, so five buffers went ahead of the
+partition branch (786.3 ps), and 27 ahead of ``axil_clk`` (773.2 ps).
+Hold repair in the tree stage found 1,552 endpoints below the margin and
+inserted 449 hold buffers. The stage ended at -726.0 ps of setup at SS in
+``func`` and -2.1 ps of hold at FF.
+
+The global route stage then stopped with an overflow of 5,916, after 30
+rounds of congestion repair in 21 min; run 10 on the placed views had
+none.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1091125        276509           25.34%             3 /  0 / 3750
+   M3             1339783        257689           19.23%             0 /  2 / 684
+   M4             1161296        251729           21.68%             4 /  0 / 1189
+   M5             1038754        132311           12.74%             0 /  2 / 82
+   M6              920771        127997           13.90%             4 /  0 / 140
+   M7             1045264         24220            2.32%             0 /  1 / 71
+   Total          6596993       1070455           16.23%            11 /  5 / 5916
+
+   Slack after global route, func
+   corner      setup WNS      setup TNS    failing     hold WNS       hold TNS    failing
+   ss            -1359.8      -213529.7       1196       -203.8       -31017.5        413
+   ff            -1033.9       -51813.3        171       -227.8       -57793.0        749
+
+The slack above comes from wires that cross blocked cells and is not a
+figure of the design.
+
+7.2 Cause
+---------
+
+The congestion report was counted by place. 4,716 of the overflow is
+horizontal in cells over the partitions, where the partitions leave no
+track on M2 to M6, and 5,784 of the 5,916 lie between x = 50 and 150 um, that is at the west end of the north channel and over
+column 0. 801 nets had an edge in overflow; each of the worst eight appears in 156
+to 167 overflowed cells, as the router took them straight across
+column 0 when the channel was full.
+
+Counting on the tree's database the nets that cross a vertical cut and
+have a pin in the north band (above the partitions' top edge) gave 589 at
+x = 60 um, 488 at 80, 427 at 100 and about 390 over columns 1 and 2,
+against 509 tracks left after the layers held back (section 4.2) and
+about 400 nets at the west end of column 0 on the placed views. Of the
+489 at x = 80 um, 194 join front end logic to placement buffers, 77 and
+49 join column pins to placement buffers and logic, and 72 join the
+sequencer's instruction store (``fakeram_256x64``) to logic. Between x = 50 and 150 um the north band
+holds 516 logic cells, 376 flops, 281 placement buffers and 227 hold
+buffers; 360 of the 449 hold buffers of the tree stage stand in the north
+band west of x = 150 um. Traced forward through their chains, the hold
+buffers feed the top's own flops and logic (565 flops, 803 logic inputs)
+and the sequencer SRAM's write data (49), not the partitions.
+
+The column's placed abstract (``flow/abstract.tcl`` on its placement
+database, written again for this comparison) and its routed view block
+M1 to M6 over the whole partition alike; only the margin at the west and
+east edges differs (0.864 um against 0.133 um), and the pins are the
+same. So the views' own shapes do not explain the overflow; the routed
+views' timing does, through the hold repair and the placement that it
+drove into the north band.
+
+The tree's timing was read at SS from the tree database, with the
+constraints read again once the clocks were propagated, as the stages
+do. The worst setup path (-254.4 ps) runs from a north channel register
+clocked at 981.6 ps to a west region register clocked at 695.9 ps: that
+north leaf carries a long-wire buffer of the repair (75.4 ps) and its
+leaf buffer drives 35.2 fF (152.5 ps). The drain's reset input misses by
+87.8 ps, because the drain's clock pin is reached through four long-wire
+buffers of the partition branch with a slew of 234.7 ps, which gives its
+view a setup time of 192.2 ps there.
+
+7.3 Trial
+---------
+
+One trial route of the tree's database (``build/tile_scratch``, not in
+the flow) held back less of each layer in the north and south bands
+(``set_global_routing_region_adjustment``: M2, M3 and M5 10%, M4 and M6
+none) and ran 60 rounds of congestion repair. It ended at an overflow of
+693 after 2 h 46 min, but its congestion table listed about 100 times the
+resources on M2 to M6 (100,511,442 on M2), so the region setting is not
+understood and the trial was not kept.
+
+8 Not Checked
 =============
 
 Every figure in this record comes from the placed abstracts of the
@@ -638,5 +743,18 @@ endpoints without a setup check. ``flow/checks.tcl`` now times a
 partition's ``scan_en`` in shift, as it does the flops' scan inputs, and
 the rebuild passed its placement checks. The partitions hold no block
 with a ``scan_en`` pin, so the change leaves their checks as they were,
-and their databases were marked as current after it. The rebuild had
-not reached the clock tree when this record was written.
+and their databases were marked as current after it.
+
+The rebuild of section 7 was stopped by the machine after scan
+stitching and started again from its stitched database. Its tree and
+global route ran on the column's views of the fourth route, written
+before the column's repair stage, so they are not the column's final
+views. The cause of the 1,552 hold endpoints of the tree stage was not
+traced beyond the loads of the hold buffers, and run 10's tree database,
+which the rebuild replaced, was not counted the same way, so the growth
+from about 400 to 488 nets at the west end of column 0 is not split by
+cause. The global route of section 7 has no routed, final or sign-off
+stage. The drain's final database and views were marked as current after
+``flow/final.tcl`` gained the choice of its input database (the drain
+keeps its routed database), and the tile's databases from the floorplan
+to the tree after that.

@@ -54,4 +54,8 @@ tile_route (budgets)   pea_tile    global      -281.4   -13456.8   -30.9  0     
 tile_route (hold)      pea_tile    global      -281.4   -43489.1   8.1    0                4,755
 tile_route (routed)    pea_tile    final       -313.5   -78511.5   -11.1  0         0      see record
 tile_route (route)     pea_tile    route                                                   see record
+column_route (fourth)  pea_column  final       13.1     0.0        -1.1   0         0      see record
+tile_route (spines)    pea_tile    global      -297.7   -79252.5   6.5    0                see record
+tile_route (views)     pea_tile    tree        -726.0   -638187.4  -2.1                    see record
+tile_route (views)     pea_tile    global                                 5,916            see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

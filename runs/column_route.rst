@@ -295,7 +295,73 @@ drives four data pins 110 um away at (18, 71) um through 33.2 fF of wire
 (``place8162``, ``BUFx3``), and another at (16, 179) um drives 24 data
 pins about 90 um away (``place8667``, ``BUFx6f``).
 
-10 Not Checked
+10 Repair Stage on the Routed Database
+======================================
+
+10.1 Sign-off Run and Constant Output
+-------------------------------------
+
+The sign-off run of section 9 was stopped with the machine before its DRC,
+drop, gate-level simulation and mutants ended, so it gave no verdict. The
+constant output ``res_lane[1]`` is the upper bit of the result's lane
+number. The port is two bits wide so that the column keeps its ports for
+``LANES`` of 2 to 4, as a hardened partition takes no parameter override,
+and with ``LANES`` = 2 (``rtl/pea_pkg.sv``) the arbiter drives it with 0.
+The drain does not read the lane number. ``signoff/pea_column.toml`` now
+allows that output with this reason.
+
+10.2 Stage
+----------
+
+The final stage's figures of section 9 call for repair on the routed
+database. ``flow/extract.tcl`` extracts the routed database in a session
+of its own (extraction changes the database's wires), and
+``flow/eco.tcl`` reads the routed database with that SPEF at SS and FF,
+repairs slew with ``scan_en`` free at a margin of 20% (256 ps), repairs
+hold at a margin of 10 ps with ``scan_en`` free, legalizes the new cells
+with every other cell locked, removes the wires of every net of a new or
+changed cell, and routes those nets again in an incremental global route.
+``flow/eco_route.tcl`` routes them in detail. The final stage now takes
+its input database from ``FINAL_INPUT`` (the column's ``eco.odb``, the
+drain's ``routed.odb``), and ``make column-eco THREADS=8`` runs the stage.
+
+On entry the stage read the same slack as the final stage (setup +13.1 ps
+at SS in ``func``, hold -1.1 ps at FF, one endpoint) and 96 slew
+violators: 42 register data pins and 54 logic inputs (29 ``A2``, 24 ``B``,
+one ``A``). Slew repair found 39 nets and inserted 39 buffers, and hold
+repair found 66 endpoints below its margin and inserted 73 hold buffers.
+Legalization moved no existing cell and the new cells by 11.2 um at most
+(139.7 um in all).
+
+Swapping the drivers of the violating nets to SLVT, tried on the routed
+database with its SPEF, lowered the worst slew only from 373.4 to
+361.1 ps, since the slew comes from the wire, so the nets are buffered.
+
+10.3 Detailed Route
+-------------------
+
+The first detailed route of the 219 touched nets (107 wires removed) had
+no violation at 20% of its first pass, and then stopped with DRT-1231:
+``_122865_/SE`` had no access point. That pin's net, ``net14935``
+(43 pins, driven by ``load_slew14942``), kept its wire, and the nearest
+new cell stands 11.2 um away. On the guess that new cells took the
+access points of their neighbours, the stage then also removed the wires
+of every cell within 1 um of a new cell (3,395 cells, 5,592 nets, 5,480
+wires). The same pin stopped that route too, so the guess was wrong; the
+extra wires remain in the stage and cost the router work (5,785
+violations at 30% of its first pass).
+
+``flow/eco_route.tcl`` now catches DRT-1231, removes the wire of each
+named pin's net and routes again, at most three times. The first attempt
+stopped on ``_122865_/SE`` and the second on ``_122178_/SE``
+(``scan_en_tree1_22010708``, 60 pins, 10.7 um from the nearest new cell),
+both scan enable pins of ``SDFHx1`` on nets that the repair did not touch.
+The third attempt had passed the point where the second stopped, with
+19,192 violations at 80% of its first pass, when this record was
+written. Each attempt costs its first pass again, 25 to 50 min on eight
+threads at up to 25.9 GB.
+
+11 Not Checked
 ==============
 
 The column's views were written (``make column-views THREADS=14``, one
@@ -321,3 +387,8 @@ output ``res_lane[1]`` was not looked into. The
 hold miss was not traced to its path, and of the slew violations only
 the two above were read. ``runs/pea_column_routed.png`` is drawn from the GDS
 (``make column-routed-image``).
+
+The repair stage's route had not ended when this record was written, so
+the column has no repaired database, final figures or sign-off verdict
+from it. Why the router finds no access point for those scan enable pins
+in the incremental route, when the full route reached them, was not found.

@@ -22,14 +22,17 @@ The drain is signed off. Built from the frozen RTL with the flow of commit
 `acae371` through scan, clock tree, routing and GDS, its sign-off run passes
 every check in both modes (SIGNOFF PASS, setup +31.1 ps at SS, hold +7.3 ps
 at FF). The PE column is routed with a GDS (flow of commit `acae371`),
-with setup met at SS and a hold miss of 1.1 ps at FF, and has no sign-off
-run yet. The tile has
-been placed, clocked and routed without violations on placed views of the
-partitions (flow of commit `2ec3de3`), and its timing, GDS and sign-off are
-open. Its clock tree now feeds the south channel and the east strip through
-spines of buffers (commit `e76af8e`), which keeps the east strip's arrival
-in step with the west region at SS and FF; that tree was taken through
-global route only.
+with setup met at SS; its sign-off run failed slew at 79 register data
+pins (worst 373.4 ps against 320), hold at FF by 1.1 ps and a constant
+output, and did not end its DRC, drop, gate-level simulation and mutants.
+The constant output is now allowed with its reason (commit `48d8d1a`), and
+a repair stage on the routed database (`make column-eco`, commit
+`2ed769a`) inserts 39 slew and 73 hold buffers; its detailed route of the
+touched nets had not ended when this README was written. The tile was
+placed, clocked and routed without violations on placed views of the
+partitions (flow of commit `2ec3de3`). Built again on the routed views
+(flow of commit `2ed769a`), its global route overflows by 5,916 at the
+west end of the north channel, so its GDS and sign-off are open.
 
 ## RTL Freeze
 
@@ -66,7 +69,7 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `tile_ir` |
 | Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off) | `drain_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, no DRC or LVS run yet; tile: 0 router violations on placed partition views, no DRC or LVS run | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, LVS passed (sign-off run stopped before its DRC ended); tile: 0 router violations on placed partition views, global route overflow 5,916 on the routed views, no DRC or LVS run | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -79,33 +82,29 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
 - The PE column is routed without violations (fourth detailed route,
   alone on eleven threads, seven passes in 5 h 9 min, up to 28.8 GB) and
   has a GDS. Its extracted setup at SS is +13.1 ps, but one endpoint
-  misses hold at FF by 1.1 ps and 96 register data pins exceed the 320 ps
-  slew limit (worst 373.4 ps), which need a repair stage on the routed
-  database. Its views were written (`make column-views`, one corner a
-  session). Its sign-off run had not ended when this README was written;
-  of the checks that had ended, LVS passed and slew, FF hold and
-  structure (a constant output, `res_lane[1]`) failed
+  misses hold at FF by 1.1 ps and 96 register data and logic input pins
+  exceed the 320 ps slew limit (worst 373.4 ps). Its sign-off run, stopped
+  with the machine, had passed LVS, equivalence, grid, parasitics,
+  corners, placement, bench and coverage. The repair stage on the routed
+  database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the 39 nets and
+  repairs hold; its detailed route stopped twice on a scan enable pin left
+  without access points (DRT-1231), on nets that the repair did not touch,
+  and was running its third attempt when this README was written
   ([runs/column_route.rst](runs/column_route.rst)).
 - The tile was routed without violations on placed views of the
-  partitions with stand-in clock figures (global route without overflow,
-  detailed route in 1 h 8 min on eight threads). Its extracted setup at SS
-  misses by 313.5 ps, and hold by 11.1 ps at FF and 36.3 ps at SS. The
-  worst setup endpoints are the east strip's registers and the worst FF
-  hold misses its outputs, because the east strip's clock, mostly wire,
-  scaled apart from the west region's buffer chains between corners
-  ([runs/tile_route.rst](runs/tile_route.rst), run 9). With the spines of
-  run 10, the east strip lies 41.2 ps after the west region at SS and
-  37.5 ps after it at FF after global route, where setup at SS is
-  -297.7 ps. The worst east strip paths carry hold delay cells that the
-  stand-in views call for: their partition output arcs leave out the
-  partitions' own clock trees (68.6 ps from the drain's clock pin at FF,
-  against 216.8 ps in its routed view). The tile is to be built again on
-  the routed views, and its GDS and sign-off run need the column's layout
-  and views. Synthesis merges the four columns'
-  copies of the north registers, which leaves the wire count in the north
-  channel unchanged.
+  partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)),
+  with extracted setup at SS -313.5 ps. Built again on the routed views,
+  its tree stage inserted 449 hold buffers and ended at -726.0 ps of setup
+  at SS, and its global route overflows by 5,916, almost all at the west
+  end of the north channel and over column 0: about 488 nets cross the
+  channel there against 509 tracks, as hold buffers, placement buffers
+  and front end logic now stand in it. The tile needs its north channel
+  relieved before it can be routed, and its GDS and sign-off run wait for
+  that. The east strip's clock spines keep it in step with the west region
+  (run 10), and synthesis merges the four columns' copies of the north
+  registers, which leaves the wire count in the north channel unchanged.
 - Flat timing across the levels has not been run on routed data, because
-  the column is not routed and the tile was routed on placed views.
+  the tile has no routed database on the routed views.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps
@@ -148,7 +147,9 @@ the tile, run in OpenROAD with a stage's environment) and
 `tile`), with results under `build/`. A partition continues through
 `LEVEL-stitch`, `LEVEL-cts`, `LEVEL-grt`, `LEVEL-hold`, `LEVEL-route`,
 `LEVEL-final` (GDS) and `LEVEL-views` (LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC), and
+netlist, SPEF and SDC). The column's final stage takes the database of
+its repair stage (`column-eco`: extraction, slew and hold repair and an
+incremental route), and
 `make signoff-LEVEL` runs the sign-off command on it. `make handoff` builds
 the GDS and views of every level, and `make signoff` builds every level from
 the RTL, runs the sign-off command on each and then the project's own

@@ -692,6 +692,42 @@ leaf buffer drives 35.2 fF (152.5 ps). The drain's reset input misses by
 buffers of the partition branch with a slew of 234.7 ps, which gives its
 view a setup time of 192.2 ps there.
 
+The tree's arrivals were read with ``scripts/tile_regions.tcl`` on the
+tree database at SS and FF (ps).
+
+===============  =========  =================  =================
+Sinks            Count      SS mean (min-max)  FF mean (min-max)
+===============  =========  =================  =================
+west region      3,154      775.7 (757-804)    470.3 (458-492)
+north channel    438        793.7 (760-892)    500.6 (470-579)
+south channel    373        790.5 (763-806)    495.8 (473-507)
+east strip       426        779.7 (770-829)    481.2 (472-520)
+===============  =========  =================  =================
+
+=============  ==================  ==================
+Clock pin      SS (ps)             FF (ps)
+=============  ==================  ==================
+``u_column0``  261.4               162.3
+``u_column1``  323.5               213.8
+``u_column2``  385.5               265.2
+``u_column3``  470.5               338.5
+``u_drain``    503.4               371.4
+=============  ==================  ==================
+
+The partition branch is one chain of four long-wire buffers along the
+north channel from its root at the west end, each partition's clock pin
+hanging one buffer further east, so the partitions' clock pins lie
+242 ps apart at SS, column 0 earliest, while the balancing of section 6
+evens out only their mean. Column 0's outputs are then launched about
+200 ps before the north channel registers that take them, and the
+west region and north channel registers that exchange data differ by up
+to about 100 ps at FF. Six of the hold buffered paths in the north band
+were read at FF: launch clocks at 426 to 464 ps and capture clocks at
+487 to 544 ps, one of them from ``u_column0``. The partition branch needs
+equal delay to every partition's clock pin, and the top's registers that
+exchange data across regions need a common tree, before hold repair can
+leave the north channel free.
+
 7.3 Trial
 ---------
 

@@ -356,9 +356,11 @@ named pin's net and routes again, at most three times. The first attempt
 stopped on ``_122865_/SE`` and the second on ``_122178_/SE``
 (``scan_en_tree1_22010708``, 60 pins, 10.7 um from the nearest new cell),
 both scan enable pins of ``SDFHx1`` on nets that the repair did not touch.
-The third attempt had passed the point where the second stopped, with
-19,192 violations at 80% of its first pass, when this record was
-written. Each attempt costs its first pass again, 25 to 50 min on eight
+The third attempt passed the point where the second stopped and ended
+its first pass with 25,184 violations, about 1.5 h after it began, most
+of them in the areas of the 5,480 removed wires, and its second pass was
+at 10% after 10 min when this record was written, so it needs hours more
+on eight threads. Each attempt costs its first pass again, 25 to 50 min on eight
 threads at up to 25.9 GB.
 
 11 Not Checked

@@ -89,8 +89,11 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the 39 nets and
   repairs hold; its detailed route stopped twice on a scan enable pin left
   without access points (DRT-1231), on nets that the repair did not touch,
-  and was running its third attempt when this README was written
-  ([runs/column_route.rst](runs/column_route.rst)).
+  and its third attempt ended its first pass with 25,184 violations and
+  was in its second pass when this README was written
+  ([runs/column_route.rst](runs/column_route.rst)). The stage's removal of
+  the wires beside each new cell (5,480 wires) did not prevent the stops
+  and makes that route long; it is to be taken out.
 - The tile was routed without violations on placed views of the
   partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)),
   with extracted setup at SS -313.5 ps. Built again on the routed views,

@@ -175,7 +175,7 @@ $(BUILD)/pea_%/grt.odb: $(BUILD)/pea_%/cts.odb flow/grt.tcl flow/reports.tcl $(S
 $(BUILD)/pea_%/hold.odb: $(BUILD)/pea_%/grt.odb flow/hold.tcl flow/reports.tcl $(STAGE_FILES)
 	$(call run_stage,$*,hold,hold)
 
-$(BUILD)/pea_%/routed.odb: $(BUILD)/pea_%/hold.odb flow/route.tcl $(STAGE_FILES)
+$(BUILD)/pea_%/routed.odb: $(BUILD)/pea_%/hold.odb flow/route.tcl flow/route_checks.tcl $(STAGE_FILES)
 	$(call run_stage,$*,route,route)
 
 # Repair stage on the routed database, for levels whose routed timing or
@@ -188,7 +188,7 @@ $(BUILD)/pea_%/eco_placed.odb: $(BUILD)/pea_%/routed.odb $(BUILD)/pea_%/routed.s
                                flow/reports.tcl $(STAGE_FILES)
 	$(call run_stage,$*,eco,eco)
 
-$(BUILD)/pea_%/eco.odb: $(BUILD)/pea_%/eco_placed.odb flow/eco_route.tcl $(STAGE_FILES)
+$(BUILD)/pea_%/eco.odb: $(BUILD)/pea_%/eco_placed.odb flow/eco_route.tcl flow/route_checks.tcl $(STAGE_FILES)
 	$(call run_stage,$*,eco_route,eco_route)
 
 # The database that the final stage fills: the repaired one where a level

@@ -120,7 +120,7 @@ eco-trial: $(ECO_TRIAL)/$(ECO_STAGE).odb eco/trial_slack.tcl
 	  status=$$?; sed -n '1,/^Worst setup/p;$$p' $(ECO_TRIAL)/$(ECO_STAGE)_slack.rpt 2>/dev/null; \
 	  cat $(ECO_TRIAL)/$(ECO_STAGE).odb.txt 2>/dev/null; exit $$status
 
-$(ECO_TRIAL)/routed.odb: $(ECO_TRIAL)/patched.odb eco/trial_route.tcl
+$(ECO_TRIAL)/routed.odb: $(ECO_TRIAL)/patched.odb eco/trial_route.tcl flow/route_checks.tcl
 	@echo "pea_drain, patched: detailed route and fill"
 	@$(eco_env) LEVEL_DIR=$(ECO_TRIAL) ECO_INPUT=patched.odb ECO_OUTPUT=$@ \
 	  $(eco_openroad) eco/trial_route.tcl > $(ECO_DIR)/logs/route_$(basename $(ECO_BASE)).log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/route_$(basename $(ECO_BASE)).log; rm -f $@; false; }

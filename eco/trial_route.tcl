@@ -18,18 +18,8 @@ detailed_route \
   -output_drc $work/route_drc.rpt -output_maze $work/maze.log \
   -drc_report_iter_step 10 -verbose 1
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "trial_route: $unrouted nets have no wires"
-}
+source $::env(FLOW_DIR)/route_checks.tcl
+check_wires $block "trial_route: "
 check_antennas -report_file $work/antennas.rpt
 
 # ======================================================================

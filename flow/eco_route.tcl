@@ -39,18 +39,8 @@ while {[catch {tee -variable route_messages [list detailed_route \
         $destroyed more wires removed"
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "$unrouted nets have no wires"
-}
+source $::env(FLOW_DIR)/route_checks.tcl
+check_wires $block ""
 check_antennas -report_file $reports/eco_antennas.rpt
 report_design_area
 

@@ -23,18 +23,8 @@ detailed_route \
 # ======================================================================
 
 set block [ord::get_db_block]
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "$unrouted nets have no wires"
-}
+source $::env(FLOW_DIR)/route_checks.tcl
+check_wires $block ""
 check_antennas -report_file $reports/antennas.rpt
 report_design_area
 

@@ -58,7 +58,7 @@ $(TILE_DIR)/grt.odb: $(TILE_DIR)/cts.odb flow/grt_tile.tcl flow/ports_tile.tcl f
                      $(STAGE_FILES)
 	$(call run_stage,tile,grt_tile,grt)
 
-$(TILE_DIR)/routed.odb: $(TILE_DIR)/grt.odb flow/route_tile.tcl $(STAGE_FILES)
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/grt.odb flow/route_tile.tcl flow/route_checks.tcl $(STAGE_FILES)
 	$(call run_stage,tile,route_tile,route)
 
 # The partitions' layouts replace their abstracts in the stream.

@@ -394,3 +394,9 @@ The repair stage's route had not ended when this record was written, so
 the column has no repaired database, final figures or sign-off verdict
 from it. Why the router finds no access point for those scan enable pins
 in the incremental route, when the full route reached them, was not found.
+
+The check for nets without wires of the route stages moved to
+``flow/route_checks.tcl`` after this route began (same test, now shared),
+and the column's routed database, its SPEF and the repair stage's
+database were then marked as current, with the drain's from its routed
+database to its views.

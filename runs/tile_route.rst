@@ -793,4 +793,5 @@ cause. The global route of section 7 has no routed, final or sign-off
 stage. The drain's final database and views were marked as current after
 ``flow/final.tcl`` gained the choice of its input database (the drain
 keeps its routed database), and the tile's databases from the floorplan
-to the tree after that.
+to the tree after that, and again once the route stages' check for nets
+without wires moved to ``flow/route_checks.tcl``.

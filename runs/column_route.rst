@@ -400,3 +400,9 @@ The check for nets without wires of the route stages moved to
 and the column's routed database, its SPEF and the repair stage's
 database were then marked as current, with the drain's from its routed
 database to its views.
+
+While the third attempt was in its second pass, a tile target started
+the repair stage's route a second time, since the tile's views depend on
+the column's final database; that second run was stopped within a
+minute, but it had emptied the stage's log, so the log holds the running
+route's output only from then on. The figures above were read before.

@@ -364,6 +364,33 @@ dict for {region pins} $region_pins {
   delay_chain $feed [list clk_${region}_root/A] [list pins_arrival $pins] $latest clk_${region}_delay
 }
 
+# The partition branch is a chain of long-wire buffers along the north
+# channel, with each partition's clock pin one buffer further east. On
+# the routed views that put the pins 242 ps apart at SS, column 0 first,
+# and column 0's outputs then needed hold buffers in the north channel.
+# Buffers ahead of each earlier partition's clock pin bring its flops'
+# arrival (pin and view insertion delay) to that of the latest partition.
+proc partition_flops {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [insertion_delay $master]}]
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {pea_column pea_drain}} {
+    lappend partitions [$inst getName]
+  }
+}
+set latest_partition 0.0
+foreach name $partitions {
+  set arrival [partition_flops $name]
+  puts [format "Partition %s: flops at %.1f ps" $name $arrival]
+  set latest_partition [expr {max($latest_partition, $arrival)}]
+}
+foreach name $partitions {
+  set feed [get_full_name [get_nets -of_objects [get_pins $name/clk]]]
+  delay_chain $feed [list $name/clk] [list partition_flops $name] $latest_partition clk_${name}_delay
+}
+
 # The register tree hangs from the clock port beside the partition
 # branch, so either side can be delayed alone.
 set register_load {}

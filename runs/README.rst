@@ -58,4 +58,6 @@ column_route (fourth)  pea_column  final       13.1     0.0        -1.1   0     
 tile_route (spines)    pea_tile    global      -297.7   -79252.5   6.5    0                see record
 tile_route (views)     pea_tile    tree        -726.0   -638187.4  -2.1                    see record
 tile_route (views)     pea_tile    global                                 5,916            see record
+tile_route (branch)    pea_tile    tree        -646.6   -638665.3  -1.5                    see record
+tile_route (branch)    pea_tile    global                                 6,135            see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

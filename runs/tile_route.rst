@@ -739,6 +739,39 @@ none) and ran 60 rounds of congestion repair. It ended at an overflow of
 resources on M2 to M6 (100,511,442 on M2), so the region setting is not
 understood and the trial was not kept.
 
+7.4 Balanced Partition Branch
+-----------------------------
+
+``flow/cts_tile.tcl`` now puts buffers ahead of each partition's clock
+pin until its flops (pin arrival and the view's insertion delay) arrive
+with the latest partition's, before the partitions are balanced against
+the top's flops. The tree stage was run again from the same stitched
+database (``make tile-grt TILE_VIEWS_FROM=``, which keeps the routed
+views already copied).
+
+=============  ===============  ========  ===============
+Partition      Flops before     Buffers   Flops after
+=============  ===============  ========  ===============
+``u_column0``  581.9            9         788.7
+``u_column1``  644.0            7         786.9
+``u_column2``  705.9            5         784.7
+``u_column3``  790.9            3         783.3
+``u_drain``    630.7            9         788.4
+=============  ===============  ========  ===============
+
+The partitions' flops then lay at 785.0 ps on the mean against 776.9 ps
+at the top's flops, so the register side took no buffer. Hold repair in
+the tree stage found 1,627 endpoints and inserted 344 hold buffers
+(449 before), 200 of them in the north band between x = 50 and 150 um
+(227 before), and the stage ended at -646.6 ps of setup at SS (-726.0
+before) and -1.5 ps of hold at FF. The crossing count at x = 80 um stayed
+at 487, and global route overflowed by 6,135 (M2 4,058, M6 668, M3 693,
+M4 584), with setup at SS of -1,015.6 ps on the overflowed wires. The
+partitions' branch is kept; the channel needs its logic and buffers
+moved, which the tree does not decide: 516 logic cells, 376 flops and
+275 placement buffers stand in the north band between x = 50 and 150 um
+on this tree's database (281 placement buffers on the last).
+
 8 Not Checked
 =============
 

@@ -101,9 +101,11 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   at SS, and its global route overflows by 5,916, almost all at the west
   end of the north channel and over column 0: about 488 nets cross the
   channel there against 509 tracks, as hold buffers, placement buffers
-  and front end logic now stand in it. The tile needs its north channel
-  relieved before it can be routed, and its GDS and sign-off run wait for
-  that. The east strip's clock spines keep it in step with the west region
+  and front end logic now stand in it. Bringing every partition's flops
+  to the same clock arrival (all within 8 ps at SS, from 209 ps apart)
+  cut the hold buffers to 344 but left the overflow at 6,135. The tile
+  needs its north channel relieved before it can be routed, and its GDS
+  and sign-off run wait for that. The east strip's clock spines keep it in step with the west region
   (run 10), and synthesis merges the four columns' copies of the north
   registers, which leaves the wire count in the north channel unchanged.
 - Flat timing across the levels has not been run on routed data, because

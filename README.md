@@ -31,7 +31,7 @@ a repair stage on the routed database (`make column-eco`, commit
 touched nets had not ended when this README was written. The tile was
 placed, clocked and routed without violations on placed views of the
 partitions (flow of commit `2ec3de3`). Built again on the routed views
-(flow of commit `2ed769a`), its global route overflows by 5,916 at the
+(flow of commit `b27ae46`), its global route overflows by 6,135 at the
 west end of the north channel, so its GDS and sign-off are open.
 
 ## RTL Freeze

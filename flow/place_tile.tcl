@@ -210,7 +210,8 @@ proc pack_stage {name members left right bottom top middle across} {
 proc unclaimed {name keys} {
   set members {}
   dict for {inst key} $keys {
-    if {![dict exists $::claimed [$inst getName]]} {
+    if {![dict exists $::claimed [$inst getName]] &&
+        !([info exists ::shared_cells] && [dict exists $::shared_cells [$inst getName]])} {
       dict set ::claimed [$inst getName] $name
       lappend members [list $inst $key]
     }
@@ -255,6 +256,39 @@ foreach inst [$block getInsts] {
     lappend columns [list $inst [[$inst getBBox] xMin]]
   }
 }
+
+# A cell that the stages of several partitions reach drives a bus that
+# every column reads (the row, instruction and weight broadcasts) and is
+# no column's own copy. Packed with the first column that reached it,
+# 628 such cells stood over column 0, and their inputs from the front end
+# crossed the north channel's west end beside the buses. They are left to
+# the placer, which keeps them out of the blocked north channel and puts
+# them at the west region's east edge, where the buses enter the channel.
+set drain_inst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pea_drain"} {
+    set drain_inst $inst
+  }
+}
+set reached [dict create]
+foreach entry [concat [lmap entry $columns {list [lindex $entry 0] north}] \
+                      [lmap entry $columns {list [lindex $entry 0] south}] \
+                      [list [list $drain_inst north]]] {
+  lassign $entry partition side
+  foreach inst [dict keys [partition_stage $partition $side]] {
+    dict lappend reached [$inst getName] [$partition getName]
+  }
+}
+set shared 0
+set shared_cells [dict create]
+dict for {name partitions} $reached {
+  if {[llength [lsort -unique $partitions]] > 1 && ![dict exists $claimed $name]} {
+    dict set shared_cells $name 1
+    incr shared
+  }
+}
+puts "Cells reached from several partitions, left to the placer: $shared"
+
 set index 0
 foreach entry [lsort -integer -index 1 $columns] {
   set column [lindex $entry 0]

@@ -62,29 +62,56 @@ puts "Non-default rules taken off: $cleared nets"
 
 # M2 to M6 have tracks only in the channels, the west region and the east
 # strip. Over the 10.8 um of the north channel there are 237 M2 tracks
-# between the rails, 225 on M4 and 143 on M6 beside the straps. About 400
-# nets cross it at the west end of column 0, beside the local wires of
-# the packed registers. With a quarter of each layer held back (454
-# tracks), trial routes overflowed there by one or two tracks an edge, and
-# the partitions' 45% on M2 would leave fewer still. M4 and M6 carry only
+# between the rails, 225 on M4 and 143 on M6 beside the straps. With a
+# quarter of each layer held back (454 tracks), trial routes overflowed
+# at the west end of column 0 by one or two tracks an edge, and the
+# partitions' 45% on M2 would leave fewer still. M4 and M6 carry only
 # long straight wires in the channels, which pack closely in detailed
-# route, so a tenth is held back there (509 tracks). M2 keeps a quarter
-# for the pins of the packed registers.
+# route. With a tenth held back there (509 tracks) and the broadcast
+# registers in the west region, 429 nets crossed the channel at x = 80 um
+# and the route ended at an overflow of 171, 156 of it one net that found
+# no track at the channel's west end and crossed column 0 instead. A
+# twentieth is now held back on M4 and M6 (528 tracks), and the router
+# gets more rounds. M2 keeps a quarter for the pins of the packed registers.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.05
 
 if {[move_stranded_cells]} {
   detailed_placement -max_displacement {100 100}
   check_placement -verbose
 }
 
+# Repair buffers the broadcast buses at the same distance from their
+# drivers, so about 30 of its BUFx12 and BUFx16 cells stood within 12 um
+# of each other in the north channel over column 0, and the last 15 of
+# the overflow lay on the two M5 strap columns beside them, one track on
+# every edge across the channel, after 50 rounds of the router. The large
+# buffers in the north channel are spread by padding of 0.54 um on each
+# side, and the router gets 80 rounds.
+lassign [partition_zone] zone_left zone_right zone_low zone_high
+set spread {}
+foreach inst [[ord::get_db_block] getInsts] {
+  lassign [$inst getLocation] x y
+  if {$y >= $zone_high && [regexp {^BUFx1[26]} [[$inst getMaster] getName]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    lappend spread [$inst getName]
+  }
+}
+if {[llength $spread]} {
+  set_placement_padding -instances [get_cells $spread] -left 10 -right 10
+  detailed_placement -max_displacement {40 10}
+  set_placement_padding -instances [get_cells $spread] -left 0 -right 0
+  check_placement -verbose
+}
+puts "Large buffers spread in the north channel: [llength $spread]"
+
 # Overflow is allowed here, so that its slack is still reported, and the
 # stage stops right after.
 pin_access
-set overflow [route_overflow [list global_route -congestion_iterations 30 -allow_congestion \
+set overflow [route_overflow [list global_route -congestion_iterations 80 -allow_congestion \
   -congestion_report_file $reports/congestion.rpt -verbose]]
 
 # The port budgets count from the registers' mean clock arrival, which

@@ -772,7 +772,100 @@ moved, which the tree does not decide: 516 logic cells, 376 flops and
 275 placement buffers stand in the north band between x = 50 and 150 um
 on this tree's database (281 placement buffers on the last).
 
-8 Not Checked
+8 Broadcast Registers
+=====================
+
+8.1 Cause
+---------
+
+The north stage of each column is found from the column's north pins,
+back through at most four gates to the first flops. Counted on the
+tile's database after the power grid (``grid.odb``), every column's
+north stage reaches 678 cells: 50 of its own and 628 that all four
+columns reach, the registers of the row, instruction and weight
+broadcasts with their gates. The placement stage gave each cell to the
+first stage that reached it, so all 628 were packed in 15 rows over
+column 0 (``Stage column0_north 678 cells`` in the placement log, 50 for
+each other column), and their inputs from the front end crossed the
+channel's west end beside the buses. The 376 flops and 516 logic cells
+of section 7.2 in the north band between x = 50 and 150 um were mostly
+these.
+
+8.2 Fix
+-------
+
+``flow/place_tile.tcl`` now finds the cells that the stages of more than
+one partition reach and leaves them to the placer, which keeps them out
+of the north channel (blocked during global placement) and puts them in
+the west region. Each column's stage keeps its own 50 cells. The tree
+stage then puts the broadcast registers on the west region's tree.
+
+The global route stage (``flow/grt_tile.tcl``) also holds back a
+twentieth of M4 and M6 instead of a tenth, spreads the large buffers of
+the north channel (padding of ten sites on each side, 403 cells), and
+gives the router 80 rounds instead of 30. The reasons follow from the
+runs below.
+
+8.3 Figures
+-----------
+
+The tile was built again from its placement (``make tile-grt
+TILE_VIEWS_FROM= THREADS=4``) on the same routed views as section 7. The
+placement log gave ``Cells reached from several partitions, left to the
+placer: 628``. In the north band (above the partitions) the cells between
+x = 50 and 150 um were counted on each database by hand, with the same
+script for the databases of section 7.4 (kept from that run) and the new
+ones. Buffers are all buffer cells apart from the tree's and the hold
+buffers (``hold*``).
+
+===================  ==========  ==========  ==========  ============
+Database             Logic       Flops       Buffers     Hold buffers
+===================  ==========  ==========  ==========  ============
+placed, section 7.4  516         376         332
+placed, now          212         69          346
+tree, section 7.4    516         376         502         200
+tree, now            212         69          477         80
+===================  ==========  ==========  ==========  ============
+
+The nets with a pin in the north band that cross a vertical cut through
+the channel were counted on the tree database: 425 at x = 70 um, 429 at
+80 and 100, 372 at 120, and 363 to 394 over columns 1 to 3 (487 at
+x = 80 um in section 7.4). At x = 80 um, 169 of them run from a repair
+buffer to a repair buffer and 155 from a repair buffer to column 0 and
+on, that is the broadcast buses themselves, so the channel's load is
+now mostly its own buses.
+
+The placement's setup at SS after repair was -57.2 ps (-328.5 ps in
+all). The tree stage inserted 477 hold buffers for 1,327 endpoints and
+ended at -648.3 ps of setup at SS in ``func`` (4,008 endpoints) and
+-4.1 ps of hold at FF. Read again with the constraints loaded after the
+clocks were propagated, as the later stages do, the tree's worst setup
+at SS is -206.5 ps and its total -35,635.7 ps; 555 of the endpoints
+below -200 ps are input port paths into the east strip and the west
+region. The regions' mean arrivals at SS were 783.5 ps (west), 797.9
+(north), 774.3 (south) and 781.9 (east), and at FF 479.7, 502.6, 489.6 and
+485.8 ps (``scripts/tile_regions.tcl``).
+
+Three global routes were run from this tree:
+
+=====  ===========================================  ========  ==========
+Run    Change                                       Rounds    Overflow
+=====  ===========================================  ========  ==========
+1      none (M4 and M6 a tenth held back)           30        171
+2      M4 and M6 a twentieth held back              50        15
+3      large buffers spread in the north channel    80        0
+=====  ===========================================  ========  ==========
+
+In run 1, 156 of the 171 lay on one net, ``column_cfg_kernel3[0]``, from
+the west region (22.2, 233.7 um) to column 0's pin at (113.7, 263.5 um),
+which found no track at the channel's west end and crossed column 0 at
+y = 162 um. In run 2 the 15 lay on the channel's full height at
+x = 87.2 and 92.9 um, the two M5 strap columns (with the stacked vias of
+the rails) beside 30 of the repair's large buffers, which stood within
+12 um of each other because repair buffers every bus at the same
+distance from its driver. Run 3 ended without overflow after 73 rounds.
+
+9 Not Checked
 =============
 
 Every figure in this record comes from the placed abstracts of the

@@ -91,14 +91,12 @@ check_placement -verbose
 # Nets of every new, resized or moved cell lose their wires and are routed
 # again.
 set touched {}
-set moved_cells {}
 set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr new_cells
-    lappend moved_cells $inst
   } else {
     lassign [dict get $before $name] master location orient
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] \
@@ -106,7 +104,6 @@ foreach inst [$block getInsts] {
       continue
     }
     incr changed_cells
-    lappend moved_cells $inst
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -121,46 +118,21 @@ dict for {name state} $before {
     incr removed_cells
   }
 }
-# A new cell beside an old one can take the old pins' access points, and
-# the router then stops with DRT-1231 on a net that was not touched. The
-# nets of every cell within 1 um of a new or changed cell are routed
-# again as well.
-set reach [ord::microns_to_dbu 1.0]
-set bucket [ord::microns_to_dbu 10.0]
-set grid [dict create]
+# The router then stopped with DRT-1231 on a pin of a net that was not
+# touched: on scan enable pins in all five stops (three pins), 10 um and
+# more from the nearest new cell, and each attempt costs up to a first
+# pass of the whole block. Removing the wires of every cell within 1 um of
+# a new cell (5,480 wires) did not prevent the stops and made the route
+# long. The nets of every scan enable pin lose their wires here instead
+# (324 nets), and eco_route.tcl still removes the wires of any other net
+# that stops it.
+set repaired_nets [dict size $touched]
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
-}
-set neighbours 0
-foreach inst $moved_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $grid $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $grid $bx,$by] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-          continue
-        }
-        incr neighbours
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-          }
-        }
-      }
-    }
+  set enable [$inst findITerm SE]
+  if {$enable ne "NULL" && $enable ne "" && [$enable getNet] ne "NULL"} {
+    dict set touched [[$enable getNet] getName] [$enable getNet]
   }
 }
-
 proc destroy_wires {nets} {
   set destroyed 0
   foreach net $nets {
@@ -173,8 +145,9 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 set destroyed [destroy_wires [dict values $touched]]
-puts "Repair: $new_cells new cells, $changed_cells resized or moved, $removed_cells removed,\
-      $neighbours cells beside them; [dict size $touched] nets touched, $destroyed wires removed"
+puts "Repair: $new_cells new cells, $changed_cells resized or moved, $removed_cells removed;\
+      $repaired_nets nets touched, [expr {[dict size $touched] - $repaired_nets}] more scan enable\
+      nets, $destroyed wires removed"
 
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt

@@ -17,14 +17,14 @@ set block [ord::get_db_block]
 # A pin of a net that was not touched can still come out without access
 # points (DRT-1231), and the router then stops at the end of its first
 # pass. The wires of its net are removed and the route is run again, at
-# most three times.
+# most five times.
 set attempt 0
 while {[catch {tee -variable route_messages [list detailed_route \
          -output_drc $reports/eco_drc.rpt -output_maze $level_dir/logs/eco_maze.log \
          -drc_report_iter_step 10 -verbose 1]} failure]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
   incr attempt
-  if {![llength $pins] || $attempt > 3} {
+  if {![llength $pins] || $attempt > 5} {
     error "detailed route failed: $failure"
   }
   set destroyed 0

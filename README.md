@@ -22,17 +22,17 @@ The drain is signed off. Built from the frozen RTL with the flow of commit
 `acae371` through scan, clock tree, routing and GDS, its sign-off run passes
 every check in both modes (SIGNOFF PASS, setup +31.1 ps at SS, hold +7.3 ps
 at FF). The PE column is routed with a GDS (flow of commit `acae371`),
-with setup met at SS; its sign-off run failed slew at 79 register data
-pins (worst 373.4 ps against 320), hold at FF by 1.1 ps and a constant
-output, and did not end its DRC, drop, gate-level simulation and mutants.
-The constant output is now allowed with its reason (commit `48d8d1a`), and
-a repair stage on the routed database (`make column-eco`, commit
-`2ed769a`) inserts 39 slew and 73 hold buffers; its detailed route of the
-touched nets had not ended when this README was written. The tile was
-placed, clocked and routed without violations on placed views of the
-partitions (flow of commit `2ec3de3`). Built again on the routed views
-(flow of commit `b27ae46`), its global route overflows by 6,135 at the
-west end of the north channel, so its GDS and sign-off are open.
+and its full sign-off run (commit `3d28109` records it) ends SIGNOFF FAIL
+on slew at 79 pins (worst 373.4 ps against 320), hold at FF by 1.1 ps,
+clock slew at TT (65.1 ps against 60) and static drop (0.907% against
+0.3%), with DRC, LVS, equivalence, gate-level simulation and mutants
+passed. Its repair stage on the routed database (`make column-eco`)
+inserts 39 slew and 73 hold buffers, and its detailed route has not yet
+ended. The tile, built again on the routed views of both partitions with
+its broadcast registers placed in the west region (flow of commit
+`84fa33d`), passes global route without overflow, with setup at SS
+-397.8 ps and hold met at both corners; its detailed route, GDS and
+sign-off are open.
 
 ## RTL Freeze
 
@@ -52,8 +52,8 @@ figures come from the RTL of commit `5648186` and the flow of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (extracted, final stage); tile open, see below | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (extracted, final stage) | `drain_route`, `column_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -397.8 ps after global route (open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile +9.3 ps after global route | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat | `test=passthrough` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -66,10 +66,10 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.0% column, 0.0% drain, 2.3% tile (placed) | `floorplan_aspect` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `tile_ir` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.864% VDD, 0.907% VSS (sign-off, open); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `column_route`, `tile_ir` |
 | Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off) | `drain_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, LVS passed (sign-off run stopped before its DRC ended); tile: 0 router violations on placed partition views, global route overflow 5,916 on the routed views, no DRC or LVS run | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations on placed partition views, global route without overflow on the routed views, detailed route open | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -81,33 +81,33 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   by cost across the whole layer gained 0.4 points and was not kept.
 - The PE column is routed without violations (fourth detailed route,
   alone on eleven threads, seven passes in 5 h 9 min, up to 28.8 GB) and
-  has a GDS. Its extracted setup at SS is +13.1 ps, but one endpoint
-  misses hold at FF by 1.1 ps and 96 register data and logic input pins
-  exceed the 320 ps slew limit (worst 373.4 ps). Its sign-off run, stopped
-  with the machine, had passed LVS, equivalence, grid, parasitics,
-  corners, placement, bench and coverage. The repair stage on the routed
-  database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the 39 nets and
-  repairs hold; its detailed route stopped twice on a scan enable pin left
-  without access points (DRT-1231), on nets that the repair did not touch,
-  and its third attempt ended its first pass with 25,184 violations and
-  was in its second pass when this README was written
-  ([runs/column_route.rst](runs/column_route.rst)). The stage's removal of
-  the wires beside each new cell (5,480 wires) did not prevent the stops
-  and makes that route long; it is to be taken out.
+  has a GDS. Its full sign-off run fails slew at 79 pins (worst 373.4 ps),
+  hold at FF by 1.1 ps at one SRAM data input, clock slew at TT at six
+  register clock pins (65.1 ps against 60) and static drop (0.907% on
+  VSS, worst at the partial sum SRAMs on the column's east edge, against
+  0.3%); each stands in signoff/pending. The repair stage on the routed
+  database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the slew nets
+  and repairs hold. Its detailed route stopped five times with DRT-1231,
+  always on a scan enable pin of a net that the repair did not touch, and
+  each stop costs up to a first pass of the whole block; the stage now
+  removes the wires of every scan enable net too, and that route was
+  running when this README was written
+  ([runs/column_route.rst](runs/column_route.rst)). The drop needs a
+  denser grid to the partial sum SRAMs and a new route of the column.
 - The tile was routed without violations on placed views of the
   partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)),
   with extracted setup at SS -313.5 ps. Built again on the routed views,
-  its tree stage inserted 449 hold buffers and ended at -726.0 ps of setup
-  at SS, and its global route overflows by 5,916, almost all at the west
-  end of the north channel and over column 0: about 488 nets cross the
-  channel there against 509 tracks, as hold buffers, placement buffers
-  and front end logic now stand in it. Bringing every partition's flops
-  to the same clock arrival (all within 8 ps at SS, from 209 ps apart)
-  cut the hold buffers to 344 but left the overflow at 6,135. The tile
-  needs its north channel relieved before it can be routed, and its GDS
-  and sign-off run wait for that. The east strip's clock spines keep it in step with the west region
-  (run 10), and synthesis merges the four columns' copies of the north
-  registers, which leaves the wire count in the north channel unchanged.
+  its global route first overflowed by 6,135 at the west end of the north
+  channel, where the placement had packed the 628 broadcast registers and
+  gates that all four columns read over column 0. With those left to the
+  placer (they go to the west region), a twentieth of M4 and M6 held back
+  and the north channel's large buffers spread, the global route ends
+  without overflow (section 8 of the record). Setup at SS is -397.8 ps
+  after the global route stage (525 endpoints), mostly input port paths,
+  whose budgets count from a register's clock arrival of about 780 ps at
+  SS, so the 5% derate on the unshared clock paths costs about 90 ps
+  there. The tile's detailed route was running when this README was
+  written; its GDS and sign-off run are open.
 - Flat timing across the levels has not been run on routed data, because
   the tile has no routed database on the routed views.
 - The rounding ECO was tried on a copy of the routed drain

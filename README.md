@@ -30,9 +30,12 @@ passed. Its repair stage on the routed database (`make column-eco`)
 inserts 39 slew and 73 hold buffers, and its detailed route has not yet
 ended. The tile, built again on the routed views of both partitions with
 its broadcast registers placed in the west region (flow of commit
-`84fa33d`), passes global route without overflow, with setup at SS
--397.8 ps and hold met at both corners; its detailed route, GDS and
-sign-off are open.
+`84fa33d`), passes global route without overflow and is routed without
+violations, with a GDS that holds the partitions' layouts; its extracted
+setup at SS is -521.4 ps and hold -106.4 ps at SS and -104.2 ps at FF,
+and its sign-off run is open.
+
+![Routed tile](runs/pea_tile_routed.png)
 
 ## RTL Freeze
 
@@ -52,8 +55,8 @@ figures come from the RTL of commit `5648186` and the flow of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -397.8 ps after global route (open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile +9.3 ps after global route | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -521.4 ps (extracted, read by hand, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile -104.2 ps (extracted, read by hand, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat | `test=passthrough` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -69,7 +72,7 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.864% VDD, 0.907% VSS (sign-off, open); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `column_route`, `tile_ir` |
 | Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off) | `drain_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations on placed partition views, global route without overflow on the routed views, detailed route open | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations and 0 antenna violations on the routed views, no DRC or LVS run yet | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -95,21 +98,27 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   ([runs/column_route.rst](runs/column_route.rst)). The drop needs a
   denser grid to the partial sum SRAMs and a new route of the column.
 - The tile was routed without violations on placed views of the
-  partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)),
-  with extracted setup at SS -313.5 ps. Built again on the routed views,
-  its global route first overflowed by 6,135 at the west end of the north
-  channel, where the placement had packed the 628 broadcast registers and
-  gates that all four columns read over column 0. With those left to the
-  placer (they go to the west region), a twentieth of M4 and M6 held back
-  and the north channel's large buffers spread, the global route ends
-  without overflow (section 8 of the record). Setup at SS is -397.8 ps
-  after the global route stage (525 endpoints), mostly input port paths,
-  whose budgets count from a register's clock arrival of about 780 ps at
-  SS, so the 5% derate on the unshared clock paths costs about 90 ps
-  there. The tile's detailed route was running when this README was
-  written; its GDS and sign-off run are open.
-- Flat timing across the levels has not been run on routed data, because
-  the tile has no routed database on the routed views.
+  partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)).
+  Built again on the routed views, its global route first overflowed by
+  6,135 at the west end of the north channel, where the placement had
+  packed the 628 broadcast registers and gates that all four columns read
+  over column 0. With those left to the placer (they go to the west
+  region), a twentieth of M4 and M6 held back and the north channel's
+  large buffers spread, the global route ends without overflow and the
+  detailed route without violations (1 h 12 min on eight threads), and
+  the tile has a GDS (section 8 of the record). Its extracted setup at SS
+  is -521.4 ps (537 endpoints), worst at the row broadcast into columns 2
+  and 3, where the detailed route left long-wire buffer inputs at up to
+  1,410.8 ps of slew; input port budgets lose about 90 ps to the 5% derate
+  on a clock path of about 780 ps that the port's reference register and
+  the capturing register do not share. Hold misses by 106.4 ps at SS and
+  104.2 ps at FF. The drain's clock pin has 330.3 ps of slew at global
+  route, from a 108 um wire behind its delay chain, and leaves of the
+  channel trees reach 168.8 ps. The tile's sign-off run has not been
+  made.
+- Flat timing across the levels on the routed levels was started after
+  the tile's final database and had not ended when this README was
+  written.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps

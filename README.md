@@ -116,9 +116,12 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   route, from a 108 um wire behind its delay chain, and leaves of the
   channel trees reach 168.8 ps. The tile's sign-off run has not been
   made.
-- Flat timing across the levels on the routed levels was started after
-  the tile's final database and had not ended when this README was
-  written.
+- Flat timing on the routed levels stops on its own check: 366 of the
+  tile's nets (clock spines, delay chains, scan enable tree) carry the
+  name of their buffer, so their SPEF nodes read as instance pins and
+  they lack parasitics. The tile's slack figures above lack those wires
+  too. The nets are to be named apart, and the tile built again from its
+  tree.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps

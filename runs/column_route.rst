@@ -399,7 +399,12 @@ to 242.5 um). ``flow/eco.tcl`` now removes the wires of the nets of every
 scan enable pin as well, 324 nets with 15,902 pins, so that none of them
 is left with a wire that ends on a pin without an access point. The
 stage ran to its database (``eco_placed.odb``: 219 nets touched, 317 more
-scan enable nets, 424 wires removed); its detailed route was not run.
+scan enable nets, 424 wires removed). Its detailed route (``make
+column-eco THREADS=4``, beside the tile's route) reached 40% of its first
+pass in 55 min with 2,205 violations and no DRT-1231 stop, and was then
+killed by the kernel for lack of memory (23.1 GB resident) while flat
+timing and CI ran beside it, so the repair stage has no routed database
+yet.
 
 10.5 Sign-off Run of the Fourth Route
 -------------------------------------

@@ -93,8 +93,9 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   and repairs hold. Its detailed route stopped five times with DRT-1231,
   always on a scan enable pin of a net that the repair did not touch, and
   each stop costs up to a first pass of the whole block; the stage now
-  removes the wires of every scan enable net too, and that route was
-  running when this README was written
+  removes the wires of every scan enable net too; that route reached 40%
+  of its first pass without a stop and was then killed for lack of
+  memory while other runs shared the machine
   ([runs/column_route.rst](runs/column_route.rst)). The drop needs a
   denser grid to the partial sum SRAMs and a new route of the column.
 - The tile was routed without violations on placed views of the

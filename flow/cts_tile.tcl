@@ -104,7 +104,7 @@ proc clock_spine {name points feed} {
       set fraction [expr {double($next_stop - $travelled) / $length}]
       set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
       set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-      set net [clock_net ${name}_$index]
+      set net [clock_net ${name}_net_$index]
       clock_buffer ${name}_$index $x $y $feed $net
       set feed $net
       incr index
@@ -222,6 +222,99 @@ foreach entry $sram_clocks {
 }
 
 # ======================================================================
+# Long leaves
+# ======================================================================
+
+# In the thin channels the builder's leaves reached up to 186 um, with
+# flops at both ends. The router keeps M2 and M3 free for a net that ends
+# on register clock pins, so such a leaf was routed low and its clock
+# slew after the route reached 164 to 169 ps at SS. Each leaf longer than
+# 60 um is cut into groups of loads no more than 40 um apart along its
+# longer side, and every group gets a buffer of its own at its centre.
+# The old leaf then drives buffers alone and runs on M4 and above, and
+# every flop of it is one stage later, as before.
+proc split_long_leaves {limit reach cell} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set reach [ord::microns_to_dbu $reach]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+        set registers 1
+      }
+    }
+    if {!$registers || [llength $xs] < 3} {
+      continue
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $limit} {
+      lappend nets [list $net [expr {$width >= $height ? 1 : 2}]]
+    }
+  }
+  set made 0
+  foreach entry $nets {
+    lassign $entry net axis
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      }
+    }
+    set groups {}
+    set group {}
+    set start 0
+    foreach load [lsort -integer -index $axis $loads] {
+      if {[llength $group] && [lindex $load $axis] - $start > $reach} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start [lindex $load $axis]
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    foreach group $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+      set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+      insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+        -load_pins [get_pins $pins] -buffer_name clk_split_$made -net_name clk_split_net_$made
+      incr made
+    }
+    puts [format "Leaf %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
+  }
+  foreach net [$block getNets] {
+    if {[string match clk_split_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "Long leaves cut: [llength $nets], with $made buffers"
+}
+split_long_leaves 60.0 40.0 BUFx8_ASAP7_75t_L
+
+# ======================================================================
 # Partition branch
 # ======================================================================
 
@@ -312,7 +405,13 @@ proc partition_arrival {} {
 # Every round adds buffers for seven tenths of the remaining gap at the
 # delay per buffer that the round before measured. The first buffer can
 # show no delay at all, because it also relieves the port's weak driver.
-proc delay_chain {net_name loads measure target prefix} {
+#
+# A chain ahead of a partition's clock pin stands at the pin. Standing at
+# the branch buffer, 108 um away, its last buffer drove the drain's pin
+# over a net that the router counts as a leaf and keeps off M4 and above,
+# and the pin's slew after the route was 330 ps at SS. The net ahead of
+# the chain drives a buffer alone and runs on M4 and above.
+proc delay_chain {net_name loads measure target prefix {at_load 0}} {
   set net [[ord::get_db_block] findNet $net_name]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -324,6 +423,9 @@ proc delay_chain {net_name loads measure target prefix} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$box yMin] - 2000}]
   }
+  if {$at_load} {
+    lassign [[sta::sta_to_db_pin [lindex [get_pins $loads] 0]] getAvgXY] found x y
+  }
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set each 20.0
   set step 0
@@ -332,7 +434,7 @@ proc delay_chain {net_name loads measure target prefix} {
     for {set index 0} {$index < $count} {incr index} {
       set feed [get_full_name [get_nets -of_objects [lindex [get_pins $loads] 0]]]
       insert_buffer -net $feed -buffer_cell $::env(CTS_ROOT) -location $location \
-        -load_pins [get_pins $loads] -buffer_name ${prefix}_$step -net_name ${prefix}_$step
+        -load_pins [get_pins $loads] -buffer_name ${prefix}_$step -net_name ${prefix}_net_$step
       incr step
     }
     estimate_parasitics -placement
@@ -388,7 +490,7 @@ foreach name $partitions {
 }
 foreach name $partitions {
   set feed [get_full_name [get_nets -of_objects [get_pins $name/clk]]]
-  delay_chain $feed [list $name/clk] [list partition_flops $name] $latest_partition clk_${name}_delay
+  delay_chain $feed [list $name/clk] [list partition_flops $name] $latest_partition clk_${name}_delay 1
 }
 
 # The register tree hangs from the clock port beside the partition
@@ -455,5 +557,26 @@ estimate_parasitics -placement
 report_clock_tree $level_dir/reports/cts_repaired.rpt
 report_timing_summary $level_dir/reports/cts_slack.rpt
 report_design_area
+
+# ======================================================================
+# Net names
+# ======================================================================
+
+# A net that carries an instance's name, such as those of the scan enable
+# tree from placement, reads back from SPEF as that instance's pins
+# (NAME:1), so its parasitics were lost. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
 
 write_db $level_dir/cts.odb

@@ -28,10 +28,91 @@ proc route_overflow {command} {
   return [lindex $totals end]
 }
 
+# Buffers far outside the box of the pins that they connect. Repair left
+# 112 of them more than 20 um outside after the route of run 11, worst a
+# long-wire buffer at the south end of the west region between a driver
+# at mid-height and a load in the north channel: its nets ran 180 um
+# south and 430 um back, and the next buffer's input slew was 1,060 ps
+# at SS. The nets' pins, not the buffers' positions, were changed by
+# later repairs. Each such buffer goes to the nearest point of the box,
+# and out of any macro or partition there to its nearest edge.
+proc pull_in_buffers {limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set edge  [ord::microns_to_dbu 0.5]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" ||
+        ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [$other getAvgXY] found x y
+          if {$found} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      foreach pin [$net getBTerms] {
+        set box [$pin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {$clock || ![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set new_x [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $x))}]
+    set new_y [expr {max([tcl::mathfunc::min {*}$ys], min([tcl::mathfunc::max {*}$ys], $y))}]
+    if {abs($new_x - $x) + abs($new_y - $y) <= $limit} {
+      continue
+    }
+    foreach box $blocks {
+      lassign $box x0 y0 x1 y1
+      if {$new_x > $x0 && $new_x < $x1 && $new_y > $y0 && $new_y < $y1} {
+        set steps [list [expr {$new_x - $x0}] [list [expr {$x0 - $edge - [[$inst getMaster] getWidth]}] $new_y] \
+                        [expr {$x1 - $new_x}] [list [expr {$x1 + $edge}] $new_y] \
+                        [expr {$new_y - $y0}] [list $new_x [expr {$y0 - $edge - [[$inst getMaster] getHeight]}]] \
+                        [expr {$y1 - $new_y}] [list $new_x [expr {$y1 + $edge}]]]
+        set best [lindex [lsort -integer -stride 2 -index 0 $steps] 1]
+        lassign $best new_x new_y
+        break
+      }
+    }
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  puts "Buffers pulled in to their nets' box: $moved"
+  return $moved
+}
+
 # Cells moved off mid-height are legalized and their nets routed again.
 # The route fails by itself if overflow remains.
 proc legalize {report} {
   global_route -start_incremental
+  pull_in_buffers 20.0
+  pull_in_buffers 20.0
   move_stranded_cells
   detailed_placement -max_displacement {100 100}
   check_placement -verbose
@@ -141,6 +222,10 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+legalize $reports/congestion_repaired.rpt
+
+# The buffers pulled in leave some long nets, which are buffered again.
+repair_design -slew_margin 10 -cap_margin 10
 legalize $reports/congestion_repaired.rpt
 puts "Slack after repair, flow (scan_en free)"
 report_timing_summary

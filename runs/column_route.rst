@@ -406,6 +406,17 @@ killed by the kernel for lack of memory (23.1 GB resident) while flat
 timing and CI ran beside it, so the repair stage has no routed database
 yet.
 
+The stage's route ran again alone (``make column-eco THREADS=8``, from
+17:36). Pin access and the first pass took about 1 h 20 min with no
+DRT-1231 stop (5,302 violations at 90%); the second pass began at 11,410
+and stood at 5,220 at 80% after 47 min, at 27.6 GB, when the kernel
+killed it for lack of memory (28.4 GB resident) while a CI rehearsal and
+the tile's global route stage ran beside it. The route was started again
+at 20:10 with its out-of-memory score raised, so that the kernel would
+kill it before the tile's runs, and it was killed at 30% of its first
+pass (2,205 violations) when the tile's sign-off run ran its proofs. The
+route needs the machine to itself for about three hours.
+
 10.5 Sign-off Run of the Fourth Route
 -------------------------------------
 

@@ -60,4 +60,8 @@ tile_route (views)     pea_tile    tree        -726.0   -638187.4  -2.1         
 tile_route (views)     pea_tile    global                                 5,916            see record
 tile_route (branch)    pea_tile    tree        -646.6   -638665.3  -1.5                    see record
 tile_route (branch)    pea_tile    global                                 6,135            see record
+tile_route (west)      pea_tile    global      -397.8   -58026.3   9.3    0                see record
+tile_route (west)      pea_tile    final       -521.4   -102156.4  -104   0         0      see record
+tile_route (renamed)   pea_tile    sign-off    -521.4   -57230.0   -31.7  0         2      see record
+tile_route (leaves)    pea_tile    tree        -312.7                                      see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

@@ -30,10 +30,18 @@ passed. Its repair stage on the routed database (`make column-eco`)
 inserts 39 slew and 73 hold buffers, and its detailed route has not yet
 ended. The tile, built again on the routed views of both partitions with
 its broadcast registers placed in the west region (flow of commit
-`84fa33d`), passes global route without overflow and is routed without
-violations, with a GDS that holds the partitions' layouts; its extracted
-setup at SS is -521.4 ps and hold -106.4 ps at SS and -104.2 ps at FF,
-and its sign-off run is open.
+`84fa33d`, run 10), passes global route without overflow and is routed
+without violations, with a GDS that holds the partitions' layouts. Its
+first full sign-off run ends SIGNOFF FAIL: bench, coverage, mutants,
+placement, grid, macros, routing, LVS and the constraint checks pass,
+while setup (-521.4 ps at SS), hold, slew, port skew, clock slew and
+DRC (two V8 shapes of the grid) fail, and seven checks stop on 366 nets
+named like instances. A copy
+with those nets renamed passes equivalence, the RTL proof, gate-level
+simulation, power (372.4 mW) and static drop (1.44% against 2.7%), with
+hold -31.7 ps at FF. Run 11 (flow of commit `5245e11`: renamed nets, cut
+clock leaves, partition delay chains at the clock pins) is in its global
+route stage.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -55,10 +63,10 @@ figures come from the RTL of commit `5648186` and the flow of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -521.4 ps (extracted, read by hand, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile -104.2 ps (extracted, read by hand, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
-| Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat | `test=passthrough` |
+| Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat; worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
 | `LANES` | 2 to 4 | 2 | `synth_lanes` |
 | Cells, `pea_column` (each) | about 24,000 | 67,126 synthesized (open) | `synth_lanes` |
@@ -69,10 +77,10 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.0% column, 0.0% drain, 2.3% tile (placed) | `floorplan_aspect` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.864% VDD, 0.907% VSS (sign-off, open); tile grid 1.59% VDD and 1.70% VSS, estimated on placed views | `drain_route`, `column_route`, `tile_ir` |
-| Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off) | `drain_route` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.864% VDD, 0.907% VSS (sign-off, open); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations and 0 antenna violations on the routed views, no DRC or LVS run yet | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -91,38 +99,40 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   0.3%); each stands in signoff/pending. The repair stage on the routed
   database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the slew nets
   and repairs hold. Its detailed route stopped five times with DRT-1231,
-  always on a scan enable pin of a net that the repair did not touch, and
-  each stop costs up to a first pass of the whole block; the stage now
-  removes the wires of every scan enable net too; that route reached 40%
-  of its first pass without a stop and was then killed for lack of
-  memory while other runs shared the machine
-  ([runs/column_route.rst](runs/column_route.rst)). The drop needs a
-  denser grid to the partial sum SRAMs and a new route of the column.
-- The tile was routed without violations on placed views of the
-  partitions (runs 9 and 10, [runs/tile_route.rst](runs/tile_route.rst)).
-  Built again on the routed views, its global route first overflowed by
-  6,135 at the west end of the north channel, where the placement had
-  packed the 628 broadcast registers and gates that all four columns read
-  over column 0. With those left to the placer (they go to the west
-  region), a twentieth of M4 and M6 held back and the north channel's
-  large buffers spread, the global route ends without overflow and the
-  detailed route without violations (1 h 12 min on eight threads), and
-  the tile has a GDS (section 8 of the record). Its extracted setup at SS
-  is -521.4 ps (537 endpoints), worst at the row broadcast into columns 2
-  and 3, where the detailed route left long-wire buffer inputs at up to
-  1,410.8 ps of slew; input port budgets lose about 90 ps to the 5% derate
-  on a clock path of about 780 ps that the port's reference register and
-  the capturing register do not share. Hold misses by 106.4 ps at SS and
-  104.2 ps at FF. The drain's clock pin has 330.3 ps of slew at global
-  route, from a 108 um wire behind its delay chain, and leaves of the
-  channel trees reach 168.8 ps. The tile's sign-off run has not been
-  made.
-- Flat timing on the routed levels stops on its own check: 366 of the
-  tile's nets (clock spines, delay chains, scan enable tree) carry the
-  name of their buffer, so their SPEF nodes read as instance pins and
-  they lack parasitics. The tile's slack figures above lack those wires
-  too. The nets are to be named apart, and the tile built again from its
-  tree.
+  always on a scan enable pin of a net that the repair did not touch; the
+  stage now removes the wires of every scan enable net too, and that
+  route ran without a stop into its second pass (5,220 violations at
+  80%) before the kernel killed it for lack of memory (28.4 GB) while
+  other runs shared the machine. It needs the machine to itself for
+  about three hours ([runs/column_route.rst](runs/column_route.rst)).
+  The drop needs a denser grid to the partial sum SRAMs and a new route
+  of the column, and the clock slew a shorter leaf (a BUFx12 drives nine
+  flops over 17 x 47 um).
+- The tile's first full sign-off run (run 10,
+  [runs/tile_route.rst](runs/tile_route.rst), section 9) fails setup at
+  SS by 521.4 ps at the row broadcast into columns 2 and 3, slew at 156
+  pins (worst 1,406 ps at a long-wire buffer fed by a buffer that stood
+  180 um outside its nets' box), hold (-31.7 ps at FF with all
+  parasitics), output hold (-27.5 ps at FF, 271 of 329 outputs, worst
+  `east_pass_tdata[122]`), port skew (121.2 ps
+  against 44.4 at SS, 299 of 685 port registers) and clock slew (176.3 ps
+  at TT, channel leaves routed on M2 and M3). Seven checks stopped on 366
+  nets named like instances, which the tree stage now renames. Port
+  budgets also lose about 90 ps to the 5% derate on clock paths of about
+  780 ps that the reference and the capturing registers do not share.
+- Four channel registers take bit 1 of each column's `res_lane`, which
+  the column drives low with two lanes and the drain does not read: they
+  are unconstrained and show as asynchronous crossings. The tile needs
+  an RTL change that leaves them out, with the sign-off run as its
+  reason.
+- The tile's mutants pass with five survivors (listed in section 9.3 of
+  the tile record); each needs a better test.
+- Run 11 of the tile (renamed nets, clock leaves over 60 um cut into
+  buffered groups, partition delay chains at the clock pins, buffers
+  pulled in to their nets' box) is in its global route stage, with
+  setup at -376.6 ps after repair; its route, final database and
+  sign-off run are open, as are flat timing on the routed levels and
+  the clock arrival script, which need its renamed nets.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps
@@ -151,7 +161,7 @@ Coverage of the tile bench is measured in CI from RTL freeze on.
 The project's own checks outside CI are `scripts/xprop/run.sh` (four-state
 simulation after reset, which passes), `scripts/scan_shift/scan_shift.py` (a
 pattern through every chain of a routed level, which passes on the signed-off
-drain),
+drain and on all twelve chains of the routed tile of run 10),
 `scripts/flat_timing.sh` (the levels timed together, and two abutted tiles),
 `scripts/clock_arrivals.sh` (clock arrival at the port and partition boundary
 registers), `scripts/tile_regions.tcl` (mean clock arrival in each region of

@@ -67,7 +67,7 @@ module pea_tile
 
   localparam int NORTH_DATA_BITS  = 1 + 4 + 8 + 64 + 64 + 1 + 128 + 16 + 4 + 16 + 4;
   localparam int RETURN_BITS      = 1 + 1 + 4 + 1 + 2 * ROW_LANES;
-  localparam int RESULT_DATA_BITS = 32 + 2 + 8;
+  localparam int RESULT_DATA_BITS = 32 + LANE_BITS + 8;
   localparam int DRAIN_DATA_BITS  = 4 + 9 + 1 + 1 + 16 * LANES + 8 + 64;
 
   // Resets
@@ -626,9 +626,16 @@ module pea_tile
     ) u_south_data (
       .clk      (clk),
       .rst_n    (core_rst_n),
-      .in_data  ({column_res_sum[c], column_res_lane[c], column_res_pos[c]}),
-      .out_data ({drain_res_sum[32*c +: 32], drain_res_lane[2*c +: 2], drain_res_pos[8*c +: 8]})
+      .in_data  ({column_res_sum[c], column_res_lane[c][LANE_BITS-1:0], column_res_pos[c]}),
+      .out_data ({drain_res_sum[32*c +: 32], drain_res_lane[2*c +: LANE_BITS], drain_res_pos[8*c +: 8]})
     );
+
+    // The lane number is two bits wide at the partitions' ports, so that
+    // they stay the same for two to four lanes. Only the bits that LANES
+    // uses cross the channel; the column drives the others low.
+    if (LANE_BITS < 2) begin : gen_lane_high
+      assign drain_res_lane[2*c + 1] = 1'b0;
+    end
 
     pea_channel #(
       .WIDTH (1)

@@ -38,6 +38,15 @@ foreach block $::env(HARD_BLOCKS) {
 # Assertions are for simulation and formal checks only
 chformal -remove
 
+# Every column of the tile has its own copy of the north channel
+# registers, placed beside it (rtl/pea_tile.sv). The copies hold the same
+# data, so the register merge would leave one copy, placed in the west
+# region, and the row broadcast then missed setup into columns 2 and 3
+# (runs/tile_route.rst, section 8.3). Their registers are kept apart. The
+# partitions have no such registers.
+setattr -set keep 1 {*/$driver$*.u_north_*.out_data} {*/t:$dff} %i
+select -count {*/$driver$*.u_north_*.out_data} {*/t:$dff} %i
+
 # ======================================================================
 # Generic synthesis
 # ======================================================================

@@ -84,4 +84,38 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# The partitions' grids leave a 0.25 um M8 stripe on each net along the
+# outer edges of the partition row, between two straps of the other net.
+# At the west end its V8 cuts stand 5 nm outside the M9 strap (V8.AUX.1),
+# so these stripes and the vias on them are removed. The 2 um straps
+# still join every partition M7 strap.
+set strap_width [ord::microns_to_dbu 2.0]
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach swire [$net getSWires] {
+    set stripes {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" &&
+          min([$box getDX], [$box getDY]) < $strap_width} {
+        lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set doomed {}
+    foreach box [$swire getWires] {
+      foreach stripe $stripes {
+        lassign $stripe x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "Narrow M8 stripes removed with their vias: $removed shapes"
+
 write_db $level_dir/grid.odb

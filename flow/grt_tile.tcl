@@ -16,6 +16,14 @@ set reports $level_dir/reports
 file mkdir $reports
 set_propagated_clock [all_clocks]
 
+# Wall time of each step in the log, since the stage's incremental routes
+# have taken from minutes to two hours.
+set ::stage_start [clock seconds]
+proc stamp {step} {
+  set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
+  puts [format "Stage time %.1f min: %s" $minutes $step]
+}
+
 # Total overflow of a route, from the router's own congestion table. The
 # congestion report file can hold edges of an earlier round, so it is not
 # counted.
@@ -117,7 +125,9 @@ proc legalize {report} {
   detailed_placement -max_displacement {100 100}
   check_placement -verbose
   global_connect
+  stamp "legalized, incremental route begins"
   global_route -end_incremental -congestion_report_file $report
+  stamp "incremental route ended"
   estimate_parasitics -global_routing
 }
 
@@ -191,6 +201,7 @@ puts "Large buffers spread in the north channel: [llength $spread]"
 
 # Overflow is allowed here, so that its slack is still reported, and the
 # stage stops right after.
+stamp "global route begins"
 pin_access
 set overflow [route_overflow [list global_route -congestion_iterations 80 -allow_congestion \
   -congestion_report_file $reports/congestion.rpt -verbose]]
@@ -198,6 +209,7 @@ set overflow [route_overflow [list global_route -congestion_iterations 80 -allow
 # The port budgets count from the registers' mean clock arrival, which
 # the routed clock wires moved by about 70 ps in the north channel, so
 # the constraints are read again.
+stamp "global route ended"
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -216,16 +228,20 @@ if {$overflow > 0} {
 # Slew is repaired with scan_en free, setup in func and hold with scan_en
 # free again. The delay cells are freed for hold as in the tree stage.
 repair_design -slew_margin 10 -cap_margin 10
+stamp "slew repaired"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+stamp "setup repaired"
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+stamp "hold repaired"
 
 legalize $reports/congestion_repaired.rpt
 
 # The buffers pulled in leave some long nets, which are buffered again.
 repair_design -slew_margin 10 -cap_margin 10
+stamp "slew repaired again"
 legalize $reports/congestion_repaired.rpt
 puts "Slack after repair, flow (scan_en free)"
 report_timing_summary
@@ -274,3 +290,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 
 write_db $level_dir/grt.odb
+stamp "database written"

@@ -38,14 +38,16 @@ foreach block $::env(HARD_BLOCKS) {
 # Assertions are for simulation and formal checks only
 chformal -remove
 
-# Every column of the tile has its own copy of the north channel
-# registers, placed beside it (rtl/pea_tile.sv). The copies hold the same
-# data, so the register merge would leave one copy, placed in the west
-# region, and the row broadcast then missed setup into columns 2 and 3
-# (runs/tile_route.rst, section 8.3). Their registers are kept apart. The
-# partitions have no such registers.
-setattr -set keep 1 {*/$driver$*.u_north_*.out_data} {*/t:$dff} %i
-select -count {*/$driver$*.u_north_*.out_data} {*/t:$dff} %i
+# The tile's copies of the north channel registers (rtl/pea_tile.sv) hold
+# the same data, so the register merge would leave one copy for all
+# columns, placed in the west region, and the row broadcast then missed
+# setup into columns 2 and 3 (runs/tile_route.rst, section 8.3). The
+# drain's channel registers are kept too, or they merge into the copy of
+# columns 0 and 1 and feed the drain from the west region. The partitions
+# have no such registers.
+set kept {*/$driver$*.u_north_*.out_data */$driver$u_drain_*.out_data %u */t:$dff %i}
+setattr -set keep 1 {*}$kept
+select -count {*}$kept
 
 # ======================================================================
 # Generic synthesis

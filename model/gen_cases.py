@@ -350,6 +350,15 @@ def case_recovery(rng, lanes):
     return [layer]
 
 
+def case_word_order(rng, lanes):
+    """The standard template with its words in reverse order. The last word
+    of every pass then reads the top pixel of the left column, which the
+    pass frees, in the cycle in which a PE can begin to refill that column."""
+    layer = standard_layer(rng, lanes, 8, 8, 1, False, 0.8, 120)
+    layer.template = list(reversed(layer.template))
+    return [layer]
+
+
 def case_stall(rng, lanes):
     """Sixteen groups over a small map, enough to fill the staging banks,
     the drain's descriptors and the partial-sum buffers under a long east
@@ -380,6 +389,7 @@ CASES = [
     ("stall_rows",   case_stall_rows),
     ("limits",       case_limits),
     ("quick_groups", case_quick_groups),
+    ("word_order",   case_word_order),
 ]
 
 

@@ -1624,10 +1624,15 @@ module pea_tile_tb;
   // frames
   // --------------------------------------------------------------------
 
+  // word_order ends every pass on the taps of its left column, so the last
+  // word is looked up in the cycle in which a PE can begin to refill that
+  // column with the next pixels.
   task automatic test_frames();
     run_case("bad_frame");
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("two_layers");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("word_order");
     test_geometry_drop("small");
   endtask
 
@@ -1767,7 +1772,7 @@ module pea_tile_tb;
       "r5_dense1x1": chosen_case = "r5_dense1x1";
       "r9_zero":     chosen_case = "r9_zero";
       "sat":         chosen_case = "sat";
-      "frames":      chosen_case = "bad_frame, two_layers, small";
+      "frames":      chosen_case = "bad_frame, two_layers, word_order, small";
       "stall":       chosen_case = "stall, stall_rows";
       default:       chosen_case = "small";
     endcase

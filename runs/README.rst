@@ -64,4 +64,5 @@ tile_route (west)      pea_tile    global      -397.8   -58026.3   9.3    0     
 tile_route (west)      pea_tile    final       -521.4   -102156.4  -104   0         0      see record
 tile_route (renamed)   pea_tile    sign-off    -521.4   -57230.0   -31.7  0         2      see record
 tile_route (leaves)    pea_tile    tree        -312.7                                      see record
+tile_mutants           pea_tile    RTL bench                                               see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

@@ -125,8 +125,11 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   are unconstrained and show as asynchronous crossings. The tile needs
   an RTL change that leaves them out, with the sign-off run as its
   reason.
-- The tile's mutants pass with five survivors (listed in section 9.3 of
-  the tile record); each needs a better test.
+- The tile's mutants pass with five survivors. None of them changes a
+  port or register of the tile, for the reasons in
+  [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed.
+  Tracing them found a ring refill that no case exercised, which the
+  `word_order` case of `test=frames` now covers.
 - Run 11 of the tile (renamed nets, clock leaves over 60 um cut into
   buffered groups, partition delay chains at the clock pins, buffers
   pulled in to their nets' box) is in its global route stage, with

@@ -574,10 +574,8 @@ module pea_tile
   // Column channels
   // ==================================================================
 
-  // Columns 0 and 1 share one copy of the north data registers, and every
-  // other column has its own copy, placed beside it, because one copy for
-  // all four missed setup into columns 2 and 3. The copies carry the same
-  // data, so synthesis must keep them apart.
+  // Every column has its own copy of the north registers, placed beside it.
+  // The copies carry the same data, so synthesis must keep them apart.
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column_channel
 
     pea_channel #(
@@ -589,32 +587,18 @@ module pea_tile
       .out_data ({column_grp_start[c], column_wt_wr_valid[c], column_tpl_valid[c], column_row_valid[c]})
     );
 
-    if (c == 1) begin : gen_shared_data
-      assign column_cfg_kernel3[c]  = column_cfg_kernel3[0];
-      assign column_cfg_width_m1[c] = column_cfg_width_m1[0];
-      assign column_wt_wr_addr[c]   = column_wt_wr_addr[0];
-      assign column_wt_wr_data[c]   = column_wt_wr_data[0];
-      assign column_tpl_word[c]     = column_tpl_word[0];
-      assign column_tpl_end[c]      = column_tpl_end[0];
-      assign column_row_data[c]     = column_row_data[0];
-      assign column_row_bitmap[c]   = column_row_bitmap[0];
-      assign column_row_first[c]    = column_row_first[0];
-      assign column_row_y[c]        = column_row_y[0];
-      assign column_row_null[c]     = column_row_null[0];
-    end else begin : gen_own_data
-      pea_channel #(
-        .WIDTH (NORTH_DATA_BITS),
-        .RESET (1'b0)
-      ) u_north_data (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .in_data  ({shadow_kernel3, shadow_width_m1, wt_wr_addr, wt_wr_data, tpl_word, tpl_end,
-                    row_data, row_bitmap, row_first, row_y, row_null}),
-        .out_data ({column_cfg_kernel3[c], column_cfg_width_m1[c], column_wt_wr_addr[c], column_wt_wr_data[c],
-                    column_tpl_word[c], column_tpl_end[c], column_row_data[c], column_row_bitmap[c],
-                    column_row_first[c], column_row_y[c], column_row_null[c]})
-      );
-    end
+    pea_channel #(
+      .WIDTH (NORTH_DATA_BITS),
+      .RESET (1'b0)
+    ) u_north_data (
+      .clk      (clk),
+      .rst_n    (core_rst_n),
+      .in_data  ({shadow_kernel3, shadow_width_m1, wt_wr_addr, wt_wr_data, tpl_word, tpl_end,
+                  row_data, row_bitmap, row_first, row_y, row_null}),
+      .out_data ({column_cfg_kernel3[c], column_cfg_width_m1[c], column_wt_wr_addr[c], column_wt_wr_data[c],
+                  column_tpl_word[c], column_tpl_end[c], column_row_data[c], column_row_bitmap[c],
+                  column_row_first[c], column_row_y[c], column_row_null[c]})
+    );
 
     pea_channel #(
       .WIDTH (RETURN_BITS)

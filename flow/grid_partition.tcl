@@ -37,14 +37,34 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro supplies are M4 bars, joined to the M5 straps that cross them.
 set macro_masters {}
+set psum_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "fakeregfile_64x64"} {
+    lappend psum_masters [$master getName]
+  } else {
+    lappend macro_masters [$master getName]
   }
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A partial sum buffer draws 6.2 mW on 8.4 x 28 um, and through the
+# three M5 straps of each net that cross it, it dropped 0.91% of the
+# supply at its pins against the partition's 0.3%. It gets wide M5 straps
+# at 0.72 um, which took the drop of the SRAMs alone from 4.55 to
+# 1.23 mV in a trial on the floorplan (runs/column_route.rst).
+if {[llength $psum_masters]} {
+  define_pdn_grid -name psum -voltage_domains CORE -macro -cells [lsort -unique $psum_masters] \
+    -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid psum -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.3
+  add_pdn_connect -grid psum -layers {M4 M5}
+  add_pdn_connect -grid psum -layers {M5 M6}
+}
 
 pdngen
 

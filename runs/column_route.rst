@@ -455,6 +455,37 @@ partition. The column's grid (``flow/grid_partition.tcl``) needs more
 metal to those SRAMs, which means a new route of the column; the causes
 were not traced further.
 
+10.6 Grid over the Partial Sum SRAMs
+------------------------------------
+
+The sign-off run's voltage files put the drop at the four partial sum
+SRAMs (6.35 mV on VSS); the weight stores read 1.43 mV and no standard
+cell more than 1.09 mV. A partial sum SRAM (``fakeregfile_64x64``,
+8.36 x 28 um) draws 6.19 mW in the power check, and only three M5 straps
+of each net (0.12 um at a 2.7 um pitch) cross its 19 M4 bars. On the
+grid database alone, ``scripts/sram_drop.tcl`` draws the SRAMs' power
+with no standard cell and feeds each net over its M6 pins. It is an
+estimate to compare grids, not sign-off's figure. The trials below added
+M5 straps in a grid of the partial sum SRAMs alone (2 um halo).
+
+====================================  ==============
+Extra M5 straps over the SRAMs        Worst drop (mV)
+====================================  ==============
+none (the grid of the sign-off run)   4.55
+0.12 um, 0.9 um pitch                 2.22
+0.12 um, 0.54 um pitch                1.61
+0.312 um, 0.9 um pitch                1.42
+0.216 um, 0.72 um pitch               1.23
+====================================  ==============
+
+Trials that also added M6 straps over the SRAMs left their M4 bars
+unconnected (PSM-0069) and were not pursued. The grid now adds 0.216 um
+straps at 0.72 um over the partial sum SRAMs (commit ``0430166``). The
+drain has no such SRAM, and its grid database came out with the same
+shapes. The column needs a new route with this grid; the sign-off drop
+of that route is not known, since the estimate leaves out the standard
+cells' current and reads 4.55 mV where sign-off read 6.35.
+
 11 Not Checked
 ==============
 
@@ -486,3 +517,11 @@ the repair stage's route a second time, since the tile's views depend on
 the column's final database; that second run was stopped within a
 minute, but it had emptied the stage's log, so the log holds the running
 route's output only from then on. The figures above were read before.
+
+After the grid of section 10.6 was committed, a tile target rebuilt the
+column's grid database with it, because a placed partition's abstract
+depends on its grid, and was stopped in the column's placement stage.
+The column's placed and later databases come from the earlier grid. The
+grid database and ``flow/grid_partition.tcl`` were given their earlier
+dates, so that the final stage takes the repair route's database; the
+column's next build must start from its placement.

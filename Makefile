@@ -73,7 +73,7 @@ help:
 	@echo "make LEVEL-repair       timing repair at SS"
 	@echo "make LEVEL-report       placed timing and area reports"
 	@echo "make LEVEL-image        placement picture in runs/"
-	@echo "make LEVEL-abstract     LEF and Liberty views of a partition"
+	@echo "make LEVEL-abstract TILE_VIEWS_FROM=placed   LEF and Liberty of a placed partition"
 	@echo "make outline            recompute flow/floorplan.mk from synthesis"
 	@echo "make LEVEL-stitch       scan chains by placement and port buffers (column, drain)"
 	@echo "make LEVEL-cts          clock tree, setup repair at SS and hold repair at FF"
@@ -267,8 +267,9 @@ clean:
 # Stages of the tile that differ from the partitions'
 -include flow/tile.mk
 
-# Abstracts of the placed partitions, where the tile takes no routed views
-ifeq ($(TILE_VIEWS_FROM),)
+# Abstracts of the placed partitions, for a tile built before they are
+# routed
+ifeq ($(TILE_VIEWS_FROM),placed)
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rule,$(level))))
 endif
 

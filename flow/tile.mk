@@ -13,11 +13,16 @@ TILE_DIR := $(BUILD)/pea_tile
 
 # The tile reads each partition's routed hand-off views, copied into the
 # abstract folder where the stage scripts look for a hard block. With
-# TILE_VIEWS_FROM empty, the abstracts already there are kept, such as
-# those of placed partitions.
+# TILE_VIEWS_FROM = placed, the abstracts are written from the placed
+# partitions. With TILE_VIEWS_FROM empty, the abstracts already there are
+# kept as they are, even where a partition's earlier stages are out of
+# date, since rebuilding them from a placed partition would replace
+# routed views.
 TILE_VIEWS_FROM ?= views
 
-ifneq ($(TILE_VIEWS_FROM),)
+ifeq ($(TILE_VIEWS_FROM),)
+$(ABSTRACTS): ;
+else ifneq ($(TILE_VIEWS_FROM),placed)
 $(BUILD)/pea_column/abstract/pea_column.lef: $(BUILD)/pea_column/$(TILE_VIEWS_FROM)/pea_column.lef
 $(BUILD)/pea_drain/abstract/pea_drain.lef:   $(BUILD)/pea_drain/$(TILE_VIEWS_FROM)/pea_drain.lef
 $(ABSTRACTS):

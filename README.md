@@ -28,28 +28,31 @@ clock slew at TT (65.1 ps against 60) and static drop (0.907% against
 0.3%), with DRC, LVS, equivalence, gate-level simulation and mutants
 passed. Its repair stage on the routed database (`make column-eco`)
 inserts 39 slew and 73 hold buffers, and its detailed route has not yet
-ended. The tile, built again on the routed views of both partitions with
-its broadcast registers placed in the west region (flow of commit
-`84fa33d`, run 10), passes global route without overflow and is routed
-without violations, with a GDS that holds the partitions' layouts. Its
-first full sign-off run ends SIGNOFF FAIL: bench, coverage, mutants,
-placement, grid, macros, routing, LVS and the constraint checks pass,
-while setup (-521.4 ps at SS), hold, slew, port skew, clock slew and
-DRC (two V8 shapes of the grid) fail, and seven checks stop on 366 nets
-named like instances. A copy
-with those nets renamed passes equivalence, the RTL proof, gate-level
+ended. The grid of commit `0430166` adds M5 straps over the partial sum
+SRAMs for the next build of the column. The tile, built on the routed
+views of both partitions (flow of commit `84fa33d`, run 10), is routed
+without violations with a GDS. Its first full sign-off run ends SIGNOFF
+FAIL: bench, coverage, mutants, placement, grid, macros, routing, LVS
+and the constraint checks pass, while setup (-521.4 ps at SS), hold,
+slew, port skew, clock slew and DRC (two V8 shapes of the grid) fail,
+and seven checks stop on 366 nets named like instances. A copy with
+those nets renamed passes equivalence, the RTL proof, gate-level
 simulation, power (372.4 mW) and static drop (1.44% against 2.7%), with
-hold -31.7 ps at FF. Run 11 (flow of commit `5245e11`: renamed nets, cut
-clock leaves, partition delay chains at the clock pins) is in its global
-route stage.
+hold -31.7 ps at FF. Run 12 (commit `4857040`: lane bits left out of the
+south channel, a copy of the north channel registers beside every
+column, the grid's stray M8 stripes removed, renamed nets and cut clock
+leaves) is in its global route stage, whose router has not yet removed
+the north channel's overflow.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
 ## RTL Freeze
 
 The RTL is frozen at commit `5648186`. A later RTL change needs a reason from
-a report, a review or a failing test. At the synthesized areas and the
-utilization targets (53% for the columns, 54% for the drain), the outline
+a report, a review or a failing test. Since the freeze, commit `c572c07`
+leaves the unused lane bit out of the tile's south channel, because the
+tile's sign-off run found its four registers unconstrained. At the
+synthesized areas and the utilization targets (53% for the columns, 54% for the drain), the outline
 is 541.296 x 274.320 um, a die area of 148,488 um2 (0.148 mm2), with each
 column 88.992 x 252.720 um and the drain 61.776 x 252.720 um
 (`flow/floorplan.mk`, from `make outline`).
@@ -71,7 +74,7 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | `LANES` | 2 to 4 | 2 | `synth_lanes` |
 | Cells, `pea_column` (each) | about 24,000 | 67,126 synthesized (open) | `synth_lanes` |
 | Cells, `pea_drain` | about 19,000 | 37,436 synthesized (sign-off) | `drain_route` |
-| Cells, `pea_tile` logic | about 11,000 | 24,501 synthesized (open) | `make synth-tile` |
+| Cells, `pea_tile` logic | about 11,000 | 26,534 synthesized, with a copy of the north channel registers for every column (open) | `make synth-tile`, `tile_route` |
 | Outline | near 2 to 1, long west to east | 541.296 x 274.320 um, 1.97 to 1 | `floorplan_aspect` |
 | Utilization at floorplan | 53% columns, 54% drain | 53.0%, 53.8%; drain 57% after routing, column 62% after its tree | `floorplan_aspect`, `drain_route`, `column_route` |
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
@@ -120,22 +123,29 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   nets named like instances, which the tree stage now renames. Port
   budgets also lose about 90 ps to the 5% derate on clock paths of about
   780 ps that the reference and the capturing registers do not share.
-- Four channel registers take bit 1 of each column's `res_lane`, which
-  the column drives low with two lanes and the drain does not read: they
-  are unconstrained and show as asynchronous crossings. The tile needs
-  an RTL change that leaves them out, with the sign-off run as its
-  reason.
+- Four channel registers of run 10 took bit 1 of each column's
+  `res_lane`, which the column drives low with two lanes: they were
+  unconstrained and showed as asynchronous crossings. The RTL of commit
+  `c572c07` leaves them out; run 12 has no sign-off run yet.
 - The tile's mutants pass with five survivors. None of them changes a
   port or register of the tile, for the reasons in
   [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed.
   Tracing them found a ring refill that no case exercised, which the
   `word_order` case of `test=frames` now covers.
-- Run 11 of the tile (renamed nets, clock leaves over 60 um cut into
-  buffered groups, partition delay chains at the clock pins, buffers
-  pulled in to their nets' box) is in its global route stage, with
-  setup at -376.6 ps after repair; its route, final database and
-  sign-off run are open, as are flat timing on the routed levels and
-  the clock arrival script, which need its renamed nets.
+- Run 12 of the tile ([runs/tile_route.rst](runs/tile_route.rst),
+  section 11) gives every column its own copy of the north channel
+  registers, so that the row broadcast reaches columns 2 and 3 from a
+  register beside them. Its tree read -236.5 ps of setup at SS in the
+  first build, with a performance counter placed in the east strip and
+  the `east_pass_tready` fanout as the worst paths, and 5 of 683 port
+  registers outside 44.4 ps of the mean. The copies crowd the north
+  channel: a trial global route with five rounds ended at an overflow of
+  35,594, and layouts with a shared copy for columns 0 and 1 did worse.
+  On the port inputs, hold repair at FF puts delay ahead of the whole
+  fanout (a chain of about 220 ps on `east_pass_tready`), which the setup
+  budget at SS cannot carry. Its global route, route, final database and
+  sign-off run are open, as are flat timing on the routed levels and the
+  clock arrival script.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps

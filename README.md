@@ -52,10 +52,10 @@ The RTL is frozen at commit `5648186`. A later RTL change needs a reason from
 a report, a review or a failing test. Since the freeze, commit `c572c07`
 leaves the unused lane bit out of the tile's south channel, because the
 tile's sign-off run found its four registers unconstrained. At the
-synthesized areas and the utilization targets (53% for the columns, 54% for the drain), the outline
-is 541.296 x 274.320 um, a die area of 148,488 um2 (0.148 mm2), with each
-column 88.992 x 252.720 um and the drain 61.776 x 252.720 um
-(`flow/floorplan.mk`, from `make outline`).
+synthesized areas and the utilization targets (53% for the columns, 54%
+for the drain), the outline is 541.296 x 274.320 um, a die area of
+148,488 um2 (0.148 mm2), with each column 88.992 x 252.720 um and the
+drain 61.776 x 252.720 um (`flow/floorplan.mk`, from `make outline`).
 
 ## Targets
 

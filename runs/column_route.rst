@@ -417,6 +417,16 @@ kill it before the tile's runs, and it was killed at 30% of its first
 pass (2,205 violations) when the tile's sign-off run ran its proofs. The
 route needs the machine to itself for about three hours.
 
+It ran again from 23:27 with only the tile's early stages and CI beside
+it. Its first pass ended at 11,410 violations (58 min) and its second at
+3,043 (1 h 7 min). At 50% of the third pass the router stopped on two
+scan data inputs without an access point (``_129360_/SI`` and
+``_118431_/SI``), nets that the repair did not touch, so the stage
+removed their wires and began the whole route again at 02:38. The
+stage's retry removes only the nets that stopped the router, and each
+retry costs the full route; removing the wires of every scan data net
+ahead of the route, as of every scan enable net, was not tried.
+
 10.5 Sign-off Run of the Fourth Route
 -------------------------------------
 

@@ -135,14 +135,14 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
 - Run 12 of the tile ([runs/tile_route.rst](runs/tile_route.rst),
   section 11) gives every column its own copy of the north channel
   registers, so that the row broadcast reaches columns 2 and 3 from a
-  register beside them. Its tree reads -21.7 ps of setup at SS in
-  `func` (placement parasitics), with all 683 port registers within
-  44.4 ps of the mean. The copies crowd the north channel: a trial global
-  route of the tree with five rounds ended at an overflow of 14,378, and
-  layouts with a shared copy for columns 0 and 1 did worse. In a first
-  build, hold repair at FF on the port inputs put delay ahead of the
-  whole `east_pass_tready` fanout (a chain of about 220 ps), which the
-  setup budget at SS cannot carry. Its global route, route, final
+  register beside them, and all 683 port registers of its tree lie
+  within 44.4 ps of the mean. The copies crowd the north channel: a trial
+  global route of the tree with five rounds ended at an overflow of
+  14,378, and layouts with a shared copy for columns 0 and 1 did worse.
+  Its tree reads -182.2 ps of setup at SS in `func` (placement
+  parasitics): hold repair at FF on the port inputs puts delay ahead of
+  the whole `east_pass_tready` fanout (186 ps at SS), which the setup
+  budget cannot carry. Its global route, route, final
   database and sign-off run are open, as are flat timing on the routed
   levels and the clock arrival script.
 - The rounding ECO was tried on a copy of the routed drain

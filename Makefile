@@ -35,6 +35,19 @@ GRID_column := partition
 GRID_drain  := partition
 GRID_tile   := tile
 
+# Settings of the partitions' tree and repair stages that differ by level.
+# LEAF_PULL (um): a clock leaf buffer farther than this outside the box of
+# its registers moves into it (flow/cts.tcl); empty moves none. SLEW_MARGIN
+# (percent) is that of the slew repair after global route (flow/grt.tcl).
+# HOLD_MARGIN (ps) replaces that of flow/config.mk where it is set. The
+# column's figures follow from its fourth route (runs/column_route.rst);
+# the drain keeps the settings of its signed-off build.
+LEAF_PULL_column   := 30
+LEAF_PULL_drain    :=
+SLEW_MARGIN_column := 30
+SLEW_MARGIN_drain  := 10
+HOLD_MARGIN_column := 15
+
 STAGE_FILES := flow/load.tcl flow/config.mk
 
 export FLOW_HOME PLATFORM TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS TT_LIBS FF_LIBS
@@ -47,7 +60,9 @@ export CELL_GDS KLAYOUT_TECH RCX_RULES
 level_env = TOP=pea_$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/pea_$(1) FLOW_DIR=flow \
             SDC_FILE=$(SDC_DIR)/pea_$(1).sdc \
             DIE_AREA="$(pea_$(1)_DIE)" CORE_AREA="$(pea_$(1)_CORE)" \
-            HARD_BLOCKS="$(HARD_BLOCKS_$(1))"
+            HARD_BLOCKS="$(HARD_BLOCKS_$(1))" \
+            LEAF_PULL="$(LEAF_PULL_$(1))" SLEW_MARGIN="$(SLEW_MARGIN_$(1))" \
+            HOLD_MARGIN="$(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))"
 
 # One OpenROAD stage of a level: script, log name and extra settings
 run_stage = @echo "pea_$(1): $(3)" && mkdir -p $(BUILD)/pea_$(1)/logs && \

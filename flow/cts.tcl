@@ -54,6 +54,69 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {DFF*_SL SDF*_SL ICG*_SL}
 
 # ======================================================================
+# Leaf buffers far from their registers
+# ======================================================================
+
+# In the column's fourth route the tree left the leaf buffers of eight
+# gated slot clocks 36 to 47 um outside the box of their nine registers,
+# and those leaves broke the clock slew limit at TT (65.1 ps against 60).
+# The drain's farthest leaf buffer stood 27.4 um outside and passed. A
+# leaf buffer more than LEAF_PULL um outside the box of its loads goes to
+# the middle of that box, and legalization follows below. With LEAF_PULL
+# empty no buffer moves.
+proc pull_in_leaf_buffers {limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$driver eq "NULL" || $registers < 2 || $registers != [llength $xs]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set outside [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$outside <= $limit} {
+      continue
+    }
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    puts [format "Leaf buffer %s moved %.1f um into its %d registers" \
+      [$inst getName] [ord::dbu_to_microns $outside] $registers]
+    incr moved
+  }
+  puts "Leaf buffers moved: $moved"
+}
+if {$::env(LEAF_PULL) ne ""} {
+  pull_in_leaf_buffers $::env(LEAF_PULL)
+}
+
+# ======================================================================
 # Macro clock pins back on the tree
 # ======================================================================
 

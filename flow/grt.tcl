@@ -41,9 +41,13 @@ report_timing_summary $reports/grt_routed_slack.rpt
 
 # Each repair moves cells, so the nets that legalization touched are
 # routed again right after it. Slew is repaired with scan_en free, because
-# a net held constant has no slew and its tree would go unrepaired.
+# a net held constant has no slew and its tree would go unrepaired. The
+# margin is the level's SLEW_MARGIN (percent): in the column's fourth route
+# nets repaired with 10% came out of detailed routing up to 17% over the
+# limit (79 pins, worst 373.4 ps against 320 at SS, long vertical nets of
+# placement buffers).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]

@@ -38,10 +38,11 @@ GRID_tile   := tile
 # Settings of the partitions' tree and repair stages that differ by level.
 # LEAF_PULL (um): a clock leaf buffer farther than this outside the box of
 # its registers moves into it (flow/cts.tcl); empty moves none. SLEW_MARGIN
-# (percent) is that of the slew repair after global route (flow/grt.tcl).
-# HOLD_MARGIN (ps) replaces that of flow/config.mk where it is set. The
-# column's figures follow from its fourth route (runs/column_route.rst);
-# the drain keeps the settings of its signed-off build.
+# (percent) is that of the slew repairs after global route (flow/grt.tcl,
+# flow/hold.tcl). HOLD_MARGIN (ps) replaces that of flow/config.mk where
+# it is set. The column's figures follow from its fourth route
+# (runs/column_route.rst); the drain keeps the figures of its signed-off
+# build, which was made before the hold stage's slew repair.
 LEAF_PULL_column   := 30
 LEAF_PULL_drain    :=
 SLEW_MARGIN_column := 30

@@ -28,6 +28,28 @@ estimate_parasitics -global_routing
 puts "Slack on entry, flow (scan_en free)"
 report_timing_summary
 
+# ======================================================================
+# Slew
+# ======================================================================
+
+# The global route stage repairs slew before its setup and hold repair and
+# the legalization and route that follow them. In the column's fifth
+# build 48 pins were over the slew limit at SS after that stage (worst
+# 344.0 ps against 320, the flops' data inputs of placement buffers that
+# stood 90 um from their loads), and a repair on the stage's database
+# inserted 45 buffers in 29 nets and left none. Slew is repaired here
+# again with the level's margin, with scan_en free, and the changed nets
+# are routed again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+estimate_parasitics -global_routing
+puts "Slack after slew repair, flow (scan_en free)"
+report_timing_summary
+
 set rounds 0
 while {$rounds < 3} {
   set worst [sta::time_sta_ui [sta::worst_slack_scene ff min]]

@@ -37,7 +37,9 @@ GRID_tile   := tile
 
 # Settings of the partitions' tree and repair stages that differ by level.
 # LEAF_PULL (um): a clock leaf buffer farther than this outside the box of
-# its registers moves into it (flow/cts.tcl); empty moves none. SLEW_MARGIN
+# its registers moves into it (flow/cts.tcl); empty moves none. LEAF_SPLIT
+# (um): a leaf whose loads span more is cut (flow/clock_leaves.tcl); empty
+# cuts none. SLEW_MARGIN
 # (percent) is that of the slew repairs after global route (flow/grt.tcl,
 # flow/hold.tcl). HOLD_MARGIN (ps) replaces that of flow/config.mk where
 # it is set. The column's figures follow from its fourth route
@@ -45,6 +47,8 @@ GRID_tile   := tile
 # build, which was made before the hold stage's slew repair.
 LEAF_PULL_column   := 30
 LEAF_PULL_drain    :=
+LEAF_SPLIT_column  := 60
+LEAF_SPLIT_drain   :=
 SLEW_MARGIN_column := 30
 SLEW_MARGIN_drain  := 10
 HOLD_MARGIN_column := 15
@@ -62,7 +66,8 @@ level_env = TOP=pea_$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/pea_$(1) FLOW_DIR
             SDC_FILE=$(SDC_DIR)/pea_$(1).sdc \
             DIE_AREA="$(pea_$(1)_DIE)" CORE_AREA="$(pea_$(1)_CORE)" \
             HARD_BLOCKS="$(HARD_BLOCKS_$(1))" \
-            LEAF_PULL="$(LEAF_PULL_$(1))" SLEW_MARGIN="$(SLEW_MARGIN_$(1))" \
+            LEAF_PULL="$(LEAF_PULL_$(1))" LEAF_SPLIT="$(LEAF_SPLIT_$(1))" \
+            SLEW_MARGIN="$(SLEW_MARGIN_$(1))" \
             HOLD_MARGIN="$(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))"
 
 # One OpenROAD stage of a level: script, log name and extra settings
@@ -182,7 +187,8 @@ $(foreach level,$(PARTITIONS),$(eval $(level)-abstract: $(BUILD)/pea_$(level)/ab
 $(BUILD)/pea_%/stitched.odb: $(BUILD)/pea_%/repaired.odb flow/stitch.tcl $(STAGE_FILES)
 	$(call run_stage,$*,stitch,stitch)
 
-$(BUILD)/pea_%/cts.odb: $(BUILD)/pea_%/stitched.odb flow/cts.tcl flow/reports.tcl $(STAGE_FILES)
+$(BUILD)/pea_%/cts.odb: $(BUILD)/pea_%/stitched.odb flow/cts.tcl flow/clock_leaves.tcl flow/reports.tcl \
+                        $(STAGE_FILES)
 	$(call run_stage,$*,cts,cts)
 
 $(BUILD)/pea_%/grt.odb: $(BUILD)/pea_%/cts.odb flow/grt.tcl flow/reports.tcl $(STAGE_FILES)

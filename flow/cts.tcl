@@ -193,6 +193,22 @@ foreach entry $macro_clocks {
 }
 
 # ======================================================================
+# Long leaves
+# ======================================================================
+
+# In the column's fifth build the leaf of one gated slot clock spread its
+# eight registers over 63 um, and its farthest clock pin read 54.9 ps of
+# slew at TT on global route parasitics (15.0 ps at the buffer), against
+# the limit of 60; the fourth route's leaves read up to 65.1 ps at
+# sign-off. Where the level sets LEAF_SPLIT (um), each leaf whose loads
+# span more than that is cut as in the tile, into groups no more than
+# 40 um apart, each behind a BUFx8 (flow/clock_leaves.tcl).
+if {$::env(LEAF_SPLIT) ne ""} {
+  source $::env(FLOW_DIR)/clock_leaves.tcl
+  split_long_leaves $::env(LEAF_SPLIT) 40.0 BUFx8_ASAP7_75t_L
+}
+
+# ======================================================================
 # Chain order by clock leaf
 # ======================================================================
 

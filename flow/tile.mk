@@ -54,7 +54,8 @@ $(TILE_DIR)/placed.odb: $(TILE_DIR)/grid.odb flow/place_tile.tcl flow/ports_tile
 $(TILE_DIR)/stitched.odb: $(TILE_DIR)/repaired.odb flow/stitch_tile.tcl $(STAGE_FILES)
 	$(call run_stage,tile,stitch_tile,stitch)
 
-$(TILE_DIR)/cts.odb: $(TILE_DIR)/stitched.odb flow/cts_tile.tcl flow/ports_tile.tcl flow/reports.tcl \
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/stitched.odb flow/cts_tile.tcl flow/clock_leaves.tcl flow/ports_tile.tcl \
+                     flow/reports.tcl \
                      $(STAGE_FILES)
 	$(call run_stage,tile,cts_tile,cts)
 

@@ -27,8 +27,12 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M6 0.20
 
+# The column's fifth build, with its long clock leaves cut, ended 30
+# rounds at an overflow of 57 on M3 and M5 at its north edge (x = 30 to
+# 38 um, y = 245 um), where the row data enters; the router stops as soon
+# as the overflow is gone, so more rounds cost only a congested route.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 60 -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]

@@ -39,7 +39,10 @@ GRID_tile   := tile
 # LEAF_PULL (um): a clock leaf buffer farther than this outside the box of
 # its registers moves into it (flow/cts.tcl); empty moves none. LEAF_SPLIT
 # (um): a leaf whose loads span more is cut (flow/clock_leaves.tcl); empty
-# cuts none. SLEW_MARGIN
+# cuts none; the column's fifth build cut 7 leaves at 60 um and its
+# global route then ended at an overflow of 57 after 30 rounds and 42
+# after 60 at its north edge, where the build without cuts had none.
+# SLEW_MARGIN
 # (percent) is that of the slew repairs after global route (flow/grt.tcl,
 # flow/hold.tcl). HOLD_MARGIN (ps) replaces that of flow/config.mk where
 # it is set. The column's figures follow from its fourth route
@@ -47,7 +50,7 @@ GRID_tile   := tile
 # build, which was made before the hold stage's slew repair.
 LEAF_PULL_column   := 30
 LEAF_PULL_drain    :=
-LEAF_SPLIT_column  := 60
+LEAF_SPLIT_column  :=
 LEAF_SPLIT_drain   :=
 SLEW_MARGIN_column := 30
 SLEW_MARGIN_drain  := 10

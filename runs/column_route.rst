@@ -496,7 +496,75 @@ shapes. The column needs a new route with this grid; the sign-off drop
 of that route is not known, since the estimate leaves out the standard
 cells' current and reads 4.55 mV where sign-off read 6.35.
 
-11 Not Checked
+11 Fifth Build
+==============
+
+11.1 Changes
+------------
+
+The fifth build starts from placement on the grid of section 10.6
+(``make build/pea_column/stitched.odb THREADS=4``, then the tree, global
+route and hold stages with ``THREADS=4``), with three changes taken from
+the sign-off run of section 10.5, set for the column alone in the
+``Makefile`` (the drain keeps its settings):
+
+- The tree had left the leaf buffers of eight gated slot clocks 36 to
+  47 um outside the box of their nine registers, the leaves of the clock
+  slew miss at TT. A leaf buffer more than 30 um outside that box now
+  moves to its middle (``LEAF_PULL``, ``flow/cts.tcl``); the drain's
+  farthest stood 27.4 um outside and passed.
+- The slew repair after global route uses a margin of 30% in place of
+  10% (``SLEW_MARGIN``), and the hold margin is 15 ps in place of 10.
+- The hold stage repairs slew once more before its hold rounds and routes
+  the changed nets again (``flow/hold.tcl``).
+
+11.2 Figures
+------------
+
+The tree stage moved the eight leaf buffers by 36.1 to 46.0 um and read,
+after its repair, setup +15.4 ps at SS in ``func`` and hold +13.5 ps at
+FF, at 13,672 um2 (63%). After global route (no overflow in 30 rounds)
+setup read -60.2 ps and FF hold -11.8 ps before repair. The slew repair
+at 30% found 81 violations and inserted 124 buffers in 78 nets; setup
+and hold repair added 19 and 246 buffers. After the stage's incremental
+route, 48 pins were still over the slew limit at SS (worst 344.0 ps at
+``_125988_/D``): a BUFx10 placement buffer at (11, 187 um) drove 24
+flops at y = 85 to 99 um over M2 and M3. A repair in a session of its
+own on that database inserted 45 buffers in 29 nets and left no pin
+over, which is the slew repair now in the hold stage. With it, the hold
+stage ended at:
+
+.. code-block:: text
+
+   Slack after 0 hold rounds, func
+   corner      setup WNS      setup TNS    failing     hold WNS       hold TNS    failing
+   ss               -2.0           -2.0          1         31.7            0.0          0
+   ff              325.3            0.0          0          7.6            0.0          0
+   Design area 13741 um^2 63% utilization.
+
+with no pin over the slew limit (``reports/hold_electrical.rpt``). Read
+at TT on global route parasitics in a session of its own, the worst
+register clock pin is 58.2 ps against the limit of 60 (``_124956_/CLK``),
+on the leaf of window 1 of PE 1's slot clock, whose eight registers span
+63 um; the path report gives 15.0 ps at the leaf buffer and 54.9 ps at
+that pin. The fourth route's leaves read up to 65.1 ps at sign-off, so
+this margin may not hold after detailed routing.
+
+11.3 Long Leaves Cut
+--------------------
+
+The tile's procedure for cutting long leaves moved unchanged into
+``flow/clock_leaves.tcl`` and the tree stage was built again with leaves
+over 60 um cut (7 leaves, 14 buffers; setup +15.4 ps after repair). Its
+global route then ended its 30 rounds at an overflow of 57 on M3 and M5
+at the column's north edge (x = 30 to 38 um, y = 245 um, among the row
+data nets), and with 60 rounds (commit ``ab7a8e1``) at 42; both stages
+stopped. The cut was taken out again (``LEAF_SPLIT_column`` empty), the
+tree stage was run once more, and the global route and hold databases of
+section 11.2 were kept. The partitions' global route keeps the 60
+rounds, which leave a route that ends without overflow sooner unchanged.
+
+12 Not Checked
 ==============
 
 The column's views were written (``make column-views THREADS=14``, one
@@ -535,3 +603,11 @@ The column's placed and later databases come from the earlier grid. The
 grid database and ``flow/grid_partition.tcl`` were given their earlier
 dates, so that the final stage takes the repair route's database; the
 column's next build must start from its placement.
+
+The fifth build has no detailed route: the fourth route's took 5 h 9 min
+with 11 threads, so it was not started in this session. Its figures are
+from global route parasitics, and the clock slew of section 11.2 was read
+at TT outside the flow. The overflowing nets of section 11.3 were not
+traced further, and whether the cut leaves' buffers stood in that region
+was not looked at.
+

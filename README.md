@@ -28,8 +28,12 @@ clock slew at TT (65.1 ps against 60) and static drop (0.907% against
 0.3%), with DRC, LVS, equivalence, gate-level simulation and mutants
 passed. Its repair stage on the routed database (`make column-eco`)
 inserts 39 slew and 73 hold buffers, and its detailed route has not yet
-ended. The grid of commit `0430166` adds M5 straps over the partial sum
-SRAMs for the next build of the column. The tile, built on the routed
+ended. The column's fifth build (grid of commit `0430166` with M5 straps
+over the partial sum SRAMs, leaf buffers pulled into their registers,
+slew repaired at a 30% margin and again in the hold stage) has reached
+its hold stage with no pin over the slew limit, setup -2.0 ps at SS and
+hold +7.6 ps at FF on global route parasitics; its detailed route is
+open. The tile, built on the routed
 views of both partitions (flow of commit `84fa33d`, run 10), is routed
 without violations with a GDS. Its first full sign-off run ends SIGNOFF
 FAIL: bench, coverage, mutants, placement, grid, macros, routing, LVS
@@ -41,8 +45,11 @@ simulation, power (372.4 mW) and static drop (1.44% against 2.7%), with
 hold -31.7 ps at FF. Run 12 (commit `4857040`: lane bits left out of the
 south channel, a copy of the north channel registers beside every
 column, the grid's stray M8 stripes removed, renamed nets and cut clock
-leaves) is in its global route stage, whose router has not yet removed
-the north channel's overflow.
+leaves) stopped in its global route stage: after 80 rounds (187 min) the
+router left an overflow of 295, 156 of it one net that crossed column 0
+where there is no track and the rest in the north channel over columns
+0 and 1. The figures of this paragraph come from the commits named in
+it; the flow of commit `4551c30` adds the column's changes.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -108,9 +115,16 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   80%) before the kernel killed it for lack of memory (28.4 GB) while
   other runs shared the machine. It needs the machine to itself for
   about three hours ([runs/column_route.rst](runs/column_route.rst)).
-  The drop needs a denser grid to the partial sum SRAMs and a new route
-  of the column, and the clock slew a shorter leaf (a BUFx12 drives nine
-  flops over 17 x 47 um).
+  The column's fifth build (runs/column_route.rst section 11) carries
+  the denser grid to the partial sum SRAMs, moves the eight leaf buffers
+  that stood 36 to 47 um from their registers into them, and repairs slew
+  at a 30% margin after global route and again in the hold stage. At its
+  hold stage no pin is over the slew limit, setup is -2.0 ps at SS and
+  hold +7.6 ps at FF, and the worst register clock pin reads 58.2 ps at
+  TT against 60 on global route parasitics. Cutting the leaves over
+  60 um made its global route overflow (42 after 60 rounds), so the cut
+  was taken out. Its detailed route, final database and sign-off run are
+  open; the repair stage on the fourth route was not run again.
 - The tile's first full sign-off run (run 10,
   [runs/tile_route.rst](runs/tile_route.rst), section 9) fails setup at
   SS by 521.4 ps at the row broadcast into columns 2 and 3, slew at 156
@@ -142,9 +156,14 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   Its tree reads -182.2 ps of setup at SS in `func` (placement
   parasitics): hold repair at FF on the port inputs puts delay ahead of
   the whole `east_pass_tready` fanout (186 ps at SS), which the setup
-  budget cannot carry. Its global route, route, final
-  database and sign-off run are open, as are flat timing on the routed
-  levels and the clock arrival script.
+  budget cannot carry. Its global route stage ran all 80 rounds and
+  stopped at an overflow of 295 (section 11.4): 156 on one net from the
+  west region's north end that the router took across column 0 at
+  y = 53 um, where the column leaves no track, and 139 in the north
+  channel between x = 60 and 200 um. The specification keeps the channels
+  at 12 um at most, so the north channel (10.8 um) cannot grow much. Its
+  route, final database and sign-off run are open, as are flat timing on
+  the routed levels and the clock arrival script.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps

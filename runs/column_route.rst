@@ -559,10 +559,44 @@ over 60 um cut (7 leaves, 14 buffers; setup +15.4 ps after repair). Its
 global route then ended its 30 rounds at an overflow of 57 on M3 and M5
 at the column's north edge (x = 30 to 38 um, y = 245 um, among the row
 data nets), and with 60 rounds (commit ``ab7a8e1``) at 42; both stages
-stopped. The cut was taken out again (``LEAF_SPLIT_column`` empty), the
-tree stage was run once more, and the global route and hold databases of
-section 11.2 were kept. The partitions' global route keeps the 60
-rounds, which leave a route that ends without overflow sooner unchanged.
+stopped. The cut was taken out again (``LEAF_SPLIT_column`` empty). The
+tree stage was started once more to replace the database with cuts, but
+the machine stopped before it ended, and the build folder did not come
+back with the next machine; section 11.4 builds the column again. The
+partitions' global route keeps the 60 rounds.
+
+11.4 Rebuild
+------------
+
+The build folder was lost with the machine, so the column was built
+again from synthesis with the flow of commit ``4551c30``
+(``make build/pea_column/hold.odb THREADS=8``, 09:50 to 11:18, alone
+with the drain's rebuild on four threads). The tree stage moved the same
+eight leaf buffers by 36.1 to 46.0 um, and the tree and global route
+figures repeat those of section 11.2 to the digit: setup +15.4 ps and
+FF hold +13.5 ps after the tree at 13,672 um2; no overflow after global
+route, whose 60 rounds therefore changed nothing here; setup -60.2 ps
+and FF hold -11.8 ps before repair; 81 slew violations and 124 buffers
+in 78 nets; 246 hold buffers. The hold stage, run in full here for the
+first time (its slew repair of section 11.2 was made in a session of its
+own), found 39 slew violations and inserted 59 buffers in 39 nets, then
+119 hold buffers in one hold round:
+
+.. code-block:: text
+
+   Slack after 1 hold rounds, func
+   corner      setup WNS      setup TNS    failing     hold WNS       hold TNS    failing
+   ss               -2.0           -2.0          1         35.6            0.0          0
+   ff              335.2            0.0          0         13.1            0.0          0
+   Design area 13753 um^2 63% utilization.
+
+No pin is over the slew limit (``reports/hold_electrical.rpt`` is
+empty). Read at TT on global route parasitics in a session of its own
+(the largest slew of each ``CLK`` pin), the worst register clock pin is
+57.0 ps against 60 (``_124956_/CLK``, the pin of section 11.2), and seven
+pins of that leaf and its neighbour lie above 55 ps. The detailed route
+of this database was not started, since it took 5 h 9 min on eleven
+threads and would not end within the session.
 
 12 Not Checked
 ==============

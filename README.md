@@ -32,8 +32,8 @@ ended. The column's fifth build (grid of commit `0430166` with M5 straps
 over the partial sum SRAMs, leaf buffers pulled into their registers,
 slew repaired at a 30% margin and again in the hold stage) has reached
 its hold stage with no pin over the slew limit, setup -2.0 ps at SS and
-hold +7.6 ps at FF on global route parasitics; its detailed route is
-open. The tile, built on the routed
+hold +13.1 ps at FF on global route parasitics (rebuilt with the flow of
+commit `4551c30`); its detailed route is open. The tile, built on the routed
 views of both partitions (flow of commit `84fa33d`, run 10), is routed
 without violations with a GDS. Its first full sign-off run ends SIGNOFF
 FAIL: bench, coverage, mutants, placement, grid, macros, routing, LVS
@@ -120,8 +120,8 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   that stood 36 to 47 um from their registers into them, and repairs slew
   at a 30% margin after global route and again in the hold stage. At its
   hold stage no pin is over the slew limit, setup is -2.0 ps at SS and
-  hold +7.6 ps at FF, and the worst register clock pin reads 58.2 ps at
-  TT against 60 on global route parasitics. Cutting the leaves over
+  hold +13.1 ps at FF, and the worst register clock pin reads 57.0 ps at
+  TT against 60 on global route parasitics (section 11.4). Cutting the leaves over
   60 um made its global route overflow (42 after 60 rounds), so the cut
   was taken out. Its detailed route, final database and sign-off run are
   open; the repair stage on the fourth route was not run again.

@@ -46,8 +46,9 @@ GRID_tile   := tile
 # (percent) is that of the slew repairs after global route (flow/grt.tcl,
 # flow/hold.tcl). HOLD_MARGIN (ps) replaces that of flow/config.mk where
 # it is set. The column's figures follow from its fourth route
-# (runs/column_route.rst); the drain keeps the figures of its signed-off
-# build, which was made before the hold stage's slew repair.
+# (runs/column_route.rst); the drain keeps those of its third run, with
+# which it also passes sign-off after the hold stage's slew repair
+# (runs/drain_route.rst section 8).
 LEAF_PULL_column   := 30
 LEAF_PULL_drain    :=
 LEAF_SPLIT_column  :=

@@ -204,3 +204,38 @@ skew at the port registers 14.4 ps, and the scan shift simulation of the
 routed netlist (``scripts/scan_shift/scan_shift.py drain``) passed. The
 pending row for the scan enable slew was removed. The deck ran on a sample
 of the die's windows, as in the runs above.
+
+8 Rebuild with the Flow of Commit ``4551c30``
+=============================================
+
+The build folder was lost with the machine, so the drain was built again
+from synthesis with the flow of commit ``4551c30`` (``make
+build/pea_drain/final.gds THREADS=4``, 09:50 to 12:05, then ``make
+drain-views THREADS=4``). That flow adds, since commit ``acae371``, the
+hold stage's slew repair before its hold rounds and 60 rounds of
+congestion repair in global route; the drain's settings (no leaf pull, no
+leaf cut, 10% slew margin, 10 ps hold margin) are those of the third run.
+The detailed route took 1 h 33 min with no violation left. The final
+database read setup +23.5 ps at SS and hold +7.1 ps at FF
+(``reports/final_slack.rpt``).
+
+The sign-off run (``signoff run signoff/pea_drain.toml --out
+build/signoff/pea_drain -j 4 --record``, 24 min) passed every check in
+both modes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  clocks       10 of 10 items passed, 578 s
+   PASS  ir           2 of 2 items passed, 1103 s
+   PASS  drc          3 of 3 items passed, 1368 s
+   PASS  mutants      2 of 2 items passed, 1433 s
+   SIGNOFF PASS pea_drain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``): setup +24.2 ps at SS, hold +7.1 ps at
+FF, drop 0.210% on VSS and 0.213% on VDD at the scale store's SRAM,
+port skew 11.2 ps at SS (0 of 947 port registers over 44.4 ps) and the
+worst register clock pin 47.1 ps at TT. The drain stays signed off with
+the committed flow. The scan shift simulation, the layout picture and the
+rounding trial of ``runs/drain_rounding_trial.rst`` were not run again on
+this build.

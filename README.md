@@ -19,9 +19,10 @@ macros, passes its twelve bench runs, and holds the fixes of both reviews of
 the plan (R1 to R19 in [doc/design_review.rst](doc/design_review.rst)).
 
 The drain is signed off. Built from the frozen RTL with the flow of commit
-`acae371` through scan, clock tree, routing and GDS, its sign-off run passes
-every check in both modes (SIGNOFF PASS, setup +31.1 ps at SS, hold +7.3 ps
-at FF). The PE column is routed with a GDS (flow of commit `acae371`),
+`4551c30` through scan, clock tree, routing and GDS, its sign-off run passes
+every check in both modes (SIGNOFF PASS, setup +24.2 ps at SS, hold +7.1 ps
+at FF; runs/drain_route.rst section 8); the build of commit `acae371`
+passed as well (+31.1 ps, +7.3 ps). The PE column is routed with a GDS (flow of commit `acae371`),
 and its full sign-off run (commit `3d28109` records it) ends SIGNOFF FAIL
 on slew at 79 pins (worst 373.4 ps against 320), hold at FF by 1.1 ps,
 clock slew at TT (65.1 ps against 60) and static drop (0.907% against
@@ -68,13 +69,15 @@ drain 61.776 x 252.720 um (`flow/floorplan.mk`, from `make outline`).
 
 The table below compares the targets with the measured figures. Each figure
 names the run that made it (records in [runs/](runs/README.rst)). The drain
-figures come from the RTL of commit `5648186` and the flow of commit
-`acae371`, the others from the commits that their records name.
+figures come from the RTL of commit `5648186`, its slack, drop and skew
+from the flow of commit `4551c30` and its routing, DRC and LVS figures from
+that of commit `acae371`; the others come from the commits that their
+records name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +31.1 ps (sign-off, extracted); column +13.1 ps (sign-off, extracted); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.3 ps (sign-off); column -1.1 ps, one endpoint (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +24.2 ps (sign-off, extracted, flow `4551c30`); column +13.1 ps (sign-off, extracted); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +7.1 ps (sign-off, flow `4551c30`); column -1.1 ps, one endpoint (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat; worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -87,8 +90,8 @@ figures come from the RTL of commit `5648186` and the flow of commit
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.0% column, 0.0% drain, 2.3% tile (placed) | `floorplan_aspect` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.864% VDD, 0.907% VSS (sign-off, open); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
-| Clock skew at port registers | within 44 ps of the mean | drain 14.4 ps (sign-off); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `tile_route` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off, flow `4551c30`); column 0.864% VDD, 0.907% VSS (sign-off, open); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 11.2 ps (sign-off, flow `4551c30`); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
 | Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
 

@@ -289,6 +289,15 @@ dict for {name partitions} $reached {
 }
 puts "Cells reached from several partitions, left to the placer: $shared"
 
+# Spread over the column's whole width, a copy stood up to 30 um from the
+# pins that it serves (median 12.5 um), which lie in a 33 um stretch of
+# the column's 89 um edge, so its outputs ran along the north channel
+# beside the 310 broadcast buses. A copy now takes the rows over its
+# pins' stretch and 10 um on each side, and more of them. In a trial
+# global route of five rounds, the overflow fell from 7,587 to 2,102
+# (runs/tile_route.rst section 11.5).
+set copy_margin [ord::microns_to_dbu 10.0]
+
 set index 0
 foreach entry [lsort -integer -index 1 $columns] {
   set column [lindex $entry 0]
@@ -304,8 +313,11 @@ foreach entry [lsort -integer -index 1 $columns] {
       set top    [$box yMin]
       set middle [$box yMin]
     }
-    pack_stage $name [unclaimed $name [partition_stage $column $side]] \
-      [$box xMin] [$box xMax] $bottom $top $middle 1
+    set members [unclaimed $name [partition_stage $column $side]]
+    set keys    [lmap member $members {lindex $member 1}]
+    set left    [expr {max([$box xMin], [tcl::mathfunc::min {*}$keys] - $copy_margin)}]
+    set right   [expr {min([$box xMax], [tcl::mathfunc::max {*}$keys] + $copy_margin)}]
+    pack_stage $name $members $left $right $bottom $top $middle 1
   }
   incr index
 }

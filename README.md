@@ -164,9 +164,16 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   west region's north end that the router took across column 0 at
   y = 53 um, where the column leaves no track, and 139 in the north
   channel between x = 60 and 200 um. The specification keeps the channels
-  at 12 um at most, so the north channel (10.8 um) cannot grow much. Its
-  route, final database and sign-off run are open, as are flat timing on
-  the routed levels and the clock arrival script.
+  at 12 um at most, so the north channel (10.8 um) cannot grow much.
+  Each copy now stands over its column's north pins, a 33 um stretch of
+  the 89 um edge, in place of the column's whole width: on scratch views
+  of the partitions, a trial global route of five rounds ended at an
+  overflow of 2,102 against 7,587 with the copies spread (section 11.5).
+  Abstracts of placed partitions (`TILE_VIEWS_FROM=placed`) have no
+  clock tree and no longer give a tile tree worth judging. The tile's
+  full global route with the packing, its route, final database and
+  sign-off run are open, as are flat timing on the routed levels and the
+  clock arrival script.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
   signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps

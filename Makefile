@@ -86,7 +86,8 @@ run_stage = @echo "pea_$(1): $(3)" && mkdir -p $(BUILD)/pea_$(1)/logs && \
                                   $(level)-repair $(level)-report $(level)-image $(level)-abstract) \
         $(foreach level,$(PARTITIONS),$(level)-stitch $(level)-cts $(level)-grt $(level)-hold $(level)-route $(level)-eco \
                                       $(level)-final $(level)-routed-image signoff-$(level)) \
-        $(foreach level,$(LEVELS),$(level)-views)
+        $(foreach level,$(LEVELS),$(level)-views) \
+        $(foreach level,$(PARTITIONS),$(level)-early-views)
 
 all: tile-report
 
@@ -108,6 +109,7 @@ help:
 	@echo "make LEVEL-eco          slew and hold repair on the routed database, incremental route (column)"
 	@echo "make LEVEL-final        fill, final database, netlist and GDS"
 	@echo "make LEVEL-views        LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC"
+	@echo "make LEVEL-early-views  the same from a partition's hold stage (TILE_VIEWS_FROM=early)"
 	@echo "make LEVEL-routed-image layout picture in runs/"
 	@echo "make signoff-LEVEL      sign-off of a routed partition"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
@@ -242,6 +244,21 @@ $(1)-views: $(BUILD)/pea_$(1)/views/pea_$(1).lef
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
+
+# Early views of a partition from its hold stage, with parasitics
+# estimated from global route, so that the tile's stages can be tried
+# before the partition is routed (TILE_VIEWS_FROM=early). They are no
+# hand-off views: the tile's final stages read the routed ones.
+define early_views_rule
+$(BUILD)/pea_$(1)/early/pea_$(1).lef: $(BUILD)/pea_$(1)/hold.odb flow/views.tcl $(STAGE_FILES)
+	$$(call run_stage,$(1),views,early_ss,CORNER=ss VIEW_SOURCE=hold)
+	$$(call run_stage,$(1),views,early_tt,CORNER=tt VIEW_SOURCE=hold)
+	$$(call run_stage,$(1),views,early_ff,CORNER=ff VIEW_SOURCE=hold)
+
+$(1)-early-views: $(BUILD)/pea_$(1)/early/pea_$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call early_views_rule,$(level))))
 
 $(foreach level,$(PARTITIONS),$(level)-stitch): %-stitch: $(BUILD)/pea_%/stitched.odb
 	@cat $(BUILD)/pea_$*/scan_chains.txt

@@ -13,8 +13,13 @@ TILE_DIR := $(BUILD)/pea_tile
 
 # The tile reads each partition's routed hand-off views, copied into the
 # abstract folder where the stage scripts look for a hard block. With
-# TILE_VIEWS_FROM = placed, the abstracts are written from the placed
-# partitions. With TILE_VIEWS_FROM empty, the abstracts already there are
+# TILE_VIEWS_FROM = early, they are the early views that each partition
+# writes from its hold stage (make LEVEL-early-views), for trials of the
+# tile's stages before the partitions are routed. With TILE_VIEWS_FROM =
+# placed, the abstracts are written from the placed partitions; these have
+# no clock tree, so the tile's tree balances against clock arrivals of
+# several ns (runs/tile_route.rst section 11.5). With TILE_VIEWS_FROM
+# empty, the abstracts already there are
 # kept as they are, even where a partition's earlier stages are out of
 # date, since rebuilding them from a placed partition would replace
 # routed views.

@@ -126,11 +126,16 @@ dict for {name state} $before {
 # long. The nets of every scan enable pin lose their wires here instead
 # (324 nets), and eco_route.tcl still removes the wires of any other net
 # that stops it.
+#
+# A repair that changed no cell leaves every wire in place, and the
+# detailed route stage then has nothing to route.
 set repaired_nets [dict size $touched]
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SE]
-  if {$enable ne "NULL" && $enable ne "" && [$enable getNet] ne "NULL"} {
-    dict set touched [[$enable getNet] getName] [$enable getNet]
+if {$repaired_nets > 0} {
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL" && $enable ne "" && [$enable getNet] ne "NULL"} {
+      dict set touched [[$enable getNet] getName] [$enable getNet]
+    }
   }
 }
 proc destroy_wires {nets} {

@@ -18,8 +18,16 @@ set block [ord::get_db_block]
 # points (DRT-1231), and the router then stops at the end of its first
 # pass. The wires of its net are removed and the route is run again, at
 # most five times.
+#
+# With no net left without wires, the repair changed nothing and the
+# routed database stands as it is.
+source $::env(FLOW_DIR)/route_checks.tcl
 set attempt 0
-while {[catch {tee -variable route_messages [list detailed_route \
+if {![catch {check_wires $block ""}]} {
+  puts "Repair stage changed no net: no detailed route"
+  set attempt -1
+}
+while {$attempt >= 0 && [catch {tee -variable route_messages [list detailed_route \
          -output_drc $reports/eco_drc.rpt -output_maze $level_dir/logs/eco_maze.log \
          -drc_report_iter_step 10 -verbose 1]} failure]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
@@ -39,7 +47,6 @@ while {[catch {tee -variable route_messages [list detailed_route \
         $destroyed more wires removed"
 }
 
-source $::env(FLOW_DIR)/route_checks.tcl
 check_wires $block ""
 check_antennas -report_file $reports/eco_antennas.rpt
 report_design_area

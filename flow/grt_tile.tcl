@@ -217,7 +217,10 @@ set_case_analysis 0 [get_ports scan_en]
 puts "Slack after global route, func"
 report_timing_summary $reports/grt_routed_slack.rpt
 unset_case_analysis [get_ports scan_en]
+# A route with overflow is kept under a name of its own, so that its
+# paths and wires can be read, and the stage stops.
 if {$overflow > 0} {
+  write_db $level_dir/grt_overflow.odb
   error "global route left an overflow of $overflow"
 }
 

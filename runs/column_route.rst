@@ -598,6 +598,84 @@ pins of that leaf and its neighbour lie above 55 ps. The detailed route
 of this database was not started, since it took 5 h 9 min on eleven
 threads and would not end within the session.
 
+11.5 Sixth Build and Cell Padding
+---------------------------------
+
+The build folder was lost with the machine once more, and the column was
+built again from synthesis with the flow of commit ``998306d`` (``make
+build/pea_column/hold.odb THREADS=8``, 15:42 to 16:20 on a faster
+machine). Its hold stage repeats section 11.4 to the digit: setup -2.0 ps
+at SS in ``func`` (one endpoint), hold +13.1 ps at FF, 13,753 um2.
+
+Most of the detailed router's violations lie on M2 and M3, and the
+detailed placer abuts cells (no padding), while global placement pads
+each cell by one site on each side. A trial in a build folder of its own
+gave every cell one site of padding in detailed placement too, from the
+placement stage on (four threads). Placement and repair read the same
+slack (+21.5 ps against +21.8 ps after repair, HPWL 1.7% longer), and the
+hold stage ended at setup -11.0 ps at SS (two endpoints) and hold +3.2 ps
+at FF. Both hold databases were routed in detail on ten threads, one
+after the other:
+
+====================================  ==============  ==============
+Figure                                No padding      Padding of one
+                                                      site a side
+====================================  ==============  ==============
+Global route demand, M2               173,120         178,823
+Global route demand, M3               367,970         379,444
+Violations after the first pass       32,613          31,521
+First pass (min)                      22.8            24.3
+====================================  ==============  ==============
+
+The padded route was run alone and the other beside the partitions'
+early views, so the times do not compare. The padding removed 3% of the
+first pass's violations for more wire on M2 and M3, and was not kept;
+its route was stopped after the first pass.
+
+The route without padding went on:
+
+=====  ==========  ===============
+Pass   Time (min)  Violations left
+=====  ==========  ===============
+0      22.8        32,613
+1      33.8        7,697
+2      27.3        6,444
+3      18.2        1,908
+4      8.3         1,310
+5      7.3         1,204
+6      7.4         1,014
+7      7.7         906
+8      7.1         866
+9      9.7         841
+10     9.7         604
+11     8.6         596
+12     8.7         578
+=====  ==========  ===============
+
+From the fourth pass on the router worked on about one core and a half
+of its ten, and the count fell by a few percent a pass, against 256
+after the fourth route's third pass and none after its seventh. The
+route was stopped after its twelfth pass (3 h 5 min), since it was not
+converging and would not end within the session. The column has no
+routed database from this build.
+
+The DRC report that the router wrote after its tenth pass
+(``route_drc.rpt-10.rpt``) puts 598 of the 604 violations in one
+10 x 10 um square at x = 20 to 40 um, y = 240 to 250 um, most of them
+within 4 um of (29, 245) um: end-of-line keep-out on M2 to M5 (234),
+shorts on M2 to M5 (180) and spacing on M3. A script outside the
+repository counted the hold stage database there: the 10 x 10 um
+window from (25, 240) um holds 96.6 um2 of cells in its 100 um2, among
+them 320 hold buffers, and the windows along the north edge from x = 20
+to 65 um hold 86 to 96 um2 each, with 250 to 385 hold buffers. The
+column has 5,085 hold buffers in all, and its 342 north pins lie
+between x = 29.4 and 79.5 um. So the hold buffers of the row and
+control inputs fill the rows under the west end of the north pins, and
+the router cannot reach all of their pins. The global route with long
+leaves cut (section 11.3) overflowed at the same spot (x = 30 to 38 um,
+y = 245 um). Where the fourth route's violations lay, and how many hold
+buffers that square held in earlier builds, was not read.
+
 12 Not Checked
 ==============
 

@@ -34,7 +34,11 @@ over the partial sum SRAMs, leaf buffers pulled into their registers,
 slew repaired at a 30% margin and again in the hold stage) has reached
 its hold stage with no pin over the slew limit, setup -2.0 ps at SS and
 hold +13.1 ps at FF on global route parasitics (rebuilt with the flow of
-commit `4551c30`); its detailed route is open. The tile, built on the routed
+commit `4551c30`, and again with that of commit `998306d` to the same
+figures). The detailed route of that database was stopped after twelve
+passes at 578 violations: 598 of the 604 left after its tenth pass lie in
+one 10 um square under the west end of the column's north pins, where
+320 hold buffers fill the rows (runs/column_route.rst section 11.5). The tile, built on the routed
 views of both partitions (flow of commit `84fa33d`, run 10), is routed
 without violations with a GDS. Its first full sign-off run ends SIGNOFF
 FAIL: bench, coverage, mutants, placement, grid, macros, routing, LVS
@@ -49,8 +53,12 @@ column, the grid's stray M8 stripes removed, renamed nets and cut clock
 leaves) stopped in its global route stage: after 80 rounds (187 min) the
 router left an overflow of 295, 156 of it one net that crossed column 0
 where there is no track and the rest in the north channel over columns
-0 and 1. The figures of this paragraph come from the commits named in
-it; the flow of commit `4551c30` adds the column's changes.
+0 and 1. With each copy packed over its column's pins, a tile built on
+early views of both partitions (their hold stages) ended the same 80
+rounds at an overflow of 10, all in the north channel at column 1's copy
+(runs/tile_route.rst section 11.6). The figures of this paragraph come
+from the commits named in it; the flow of commit `4551c30` adds the
+column's changes.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -126,8 +134,17 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   hold +13.1 ps at FF, and the worst register clock pin reads 57.0 ps at
   TT against 60 on global route parasitics (section 11.4). Cutting the leaves over
   60 um made its global route overflow (42 after 60 rounds), so the cut
-  was taken out. Its detailed route, final database and sign-off run are
-  open; the repair stage on the fourth route was not run again.
+  was taken out. Built again with the flow of commit `998306d`, the
+  same database was routed in detail on ten threads: the first pass
+  left 32,613 violations, and the count fell slowly from the fourth
+  pass on, to 578 after the twelfth (3 h 5 min), when the route was
+  stopped. The router's report puts nearly all of them in one square at
+  (29, 245) um, where the hold buffers of the north inputs fill the rows
+  to 97% (5,085 hold buffers in the column). One site of padding in
+  detailed placement removed 3% of the first pass's violations and was
+  not kept (section 11.5). Its detailed route, final database and
+  sign-off run are open; the repair stage on the fourth route was not
+  run again.
 - The tile's first full sign-off run (run 10,
   [runs/tile_route.rst](runs/tile_route.rst), section 9) fails setup at
   SS by 521.4 ps at the row broadcast into columns 2 and 3, slew at 156
@@ -170,7 +187,14 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   of the partitions, a trial global route of five rounds ended at an
   overflow of 2,102 against 7,587 with the copies spread (section 11.5).
   Abstracts of placed partitions (`TILE_VIEWS_FROM=placed`) have no
-  clock tree and no longer give a tile tree worth judging. The tile's
+  clock tree and no longer give a tile tree worth judging; early views
+  from the partitions' hold stages (`make LEVEL-early-views`,
+  `TILE_VIEWS_FROM=early`) serve for trials. On them, the tile's global
+  route ended 80 rounds at an overflow of 10 (run 12: 295), at the west
+  end of column 1's copy, and its tree read -154.5 ps of setup at SS in
+  `func` on placement parasitics, with 120 ps of skew between two of the
+  top's registers in the west region and a west port register clocked
+  102.5 ps before the mean arrival (section 11.6). The tile's
   full global route with the packing, its route, final database and
   sign-off run are open, as are flat timing on the routed levels and the
   clock arrival script.

@@ -676,6 +676,29 @@ leaves cut (section 11.3) overflowed at the same spot (x = 30 to 38 um,
 y = 245 um). Where the fourth route's violations lay, and how many hold
 buffers that square held in earlier builds, was not read.
 
+Another script outside the repository followed each input port through
+buffers alone: 1,975 of the hold buffers stand there, on 323 inputs,
+about six a port (834 behind ``row_data``, 396 behind ``tpl_word``, 368
+behind ``wt_wr_data``, 102 behind ``row_y`` and 101 behind
+``row_bitmap``). The constraints give every input a minimum delay of 0
+from the mean clock arrival (``constraints/pea_column.sdc``), so the
+column alone pads each path from its pin to the register there, with the
+15 ps margin on top. The top's side of the same path has at least the
+channel register's clock to output and the wire across the channel, which
+the column's budget does not count. The remaining 3,110 hold buffers
+were not traced.
+
+A trial in a build folder of its own spread the north pins at four
+tracks apart in place of two (``flow/pins_column.tcl``), from the
+floorplan to the hold stage (``THREADS=8``). The pins then lie between
+x = 10.3 and 79.4 um, the densest window holds 93.2 um2 (against 96.6)
+with 314 hold buffers, the windows along the north edge from x = 5 to
+65 um hold 86 to 93 um2, and the column has 5,369 hold buffers, 2,128 of
+them behind its inputs. The hold stage ended at setup -13.1 ps at SS
+(two endpoints) and hold +15.0 ps at FF. Spreading the pins moved the
+hold buffers with them but left the edge nearly as full, so it was not
+kept and not routed.
+
 12 Not Checked
 ==============
 

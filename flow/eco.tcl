@@ -69,7 +69,7 @@ global_route -start_incremental
 # Slew with scan_en free, as a constant net has no slew; hold with scan_en
 # free, so that shift paths are repaired too.
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair
 
 # Cells that kept their master are locked while the rest are legalized.
 set kept {}

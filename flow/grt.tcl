@@ -55,7 +55,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair
 
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}

@@ -58,7 +58,7 @@ while {$rounds < 3} {
   }
   incr rounds
   puts "Hold round $rounds: FF hold WNS $worst ps"
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  hold_repair
   global_route -start_incremental
   detailed_placement -max_displacement {100 100}
   check_placement -verbose

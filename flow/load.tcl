@@ -98,3 +98,16 @@ if {[info exists stage_input]} {
 # kit bars the xp sizes.
 set_dont_use $::env(DONT_USE)
 set_dont_use {DFF*_SL SDF*_SL ICG*_SL *_ASAP7_75t_R}
+
+# Hold repair with the kit's LVT delay cells (HB1xp67 to HB4xp67), which
+# the xp pattern above bars. Freed, repair picks HB4xp67 by delay per area
+# (about 30 ps at FF for 0.102 um2, against 11 ps for 0.073 um2 of
+# BUFx2): the column's 5,085 hold buffers, 6 or 7 behind every north
+# input bit, filled the rows under its north pins to 97% and its detailed
+# route did not converge there. They are barred again after each repair,
+# so that slew and setup repair never pick them.
+proc hold_repair {} {
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+}

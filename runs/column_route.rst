@@ -699,6 +699,40 @@ them behind its inputs. The hold stage ended at setup -13.1 ps at SS
 hold buffers with them but left the edge nearly as full, so it was not
 kept and not routed.
 
+11.6 Delay Cells for Hold
+-------------------------
+
+The partitions' hold repair now frees the kit's LVT delay cells
+(``HB1xp67`` to ``HB4xp67``, barred with the other xp sizes) for each
+round and bars them again after it (``hold_repair`` in
+``flow/load.tcl``, called by the tree, global route, hold and repair
+stages). OpenROAD's hold repair picks its buffer by delay per area, so it
+takes ``HB4xp67``: about 30 ps at FF for 0.102 um2, against 11 ps for
+0.073 um2 of ``BUFx2``. The tile's stages already freed them. The column
+was built again from its scan stage (``make -o
+build/pea_column/stitched.odb column-hold THREADS=8``; the stages before
+the tree do no hold repair and were not run again), and a script outside
+the repository counted the hold stage database as in section 11.5:
+
+==========================================  ==============  ==============
+Figure (hold stage)                         ``BUFx2``       ``HB4xp67``
+                                            (11.5)
+==========================================  ==============  ==============
+Hold buffers                                5,085           2,606
+Hold buffers behind input ports             1,975           638
+Densest 10 x 10 um window (um2 of cells)    96.6            87.8
+Hold buffers in that window                 320             190
+Setup at SS, ``func`` (ps)                  -2.0            +5.1
+Hold at FF (ps)                             +13.1           +14.0
+Cell area (um2)                             13,753          13,643
+==========================================  ==============  ==============
+
+The densest windows still lie along the north edge, at x = 25 to 55 um
+(80 to 88 um2). No pin is over the slew limit at the hold stage. The
+drain was built again the same way (``THREADS=4``): 1,178 hold buffers,
+setup +6.3 ps at SS and hold +4.9 ps at FF at its hold stage, against
++7.4 ps and +9.5 ps with ``BUFx2``.
+
 12 Not Checked
 ==============
 

@@ -222,7 +222,7 @@ $(BUILD)/pea_%/eco.odb: $(BUILD)/pea_%/eco_placed.odb flow/eco_route.tcl flow/ro
 # The database that the final stage fills: the repaired one where a level
 # has a repair stage
 FINAL_INPUT_column := eco.odb
-FINAL_INPUT_drain  := routed.odb
+FINAL_INPUT_drain  := eco.odb
 FINAL_INPUT_tile   := routed.odb
 
 $(BUILD)/pea_%/final.odb: $(BUILD)/pea_%/$$(FINAL_INPUT_$$*) flow/final.tcl flow/reports.tcl $(STAGE_FILES)

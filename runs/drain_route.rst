@@ -239,3 +239,49 @@ worst register clock pin 47.1 ps at TT. The drain stays signed off with
 the committed flow. The scan shift simulation, the layout picture and the
 rounding trial of ``runs/drain_rounding_trial.rst`` were not run again on
 this build.
+
+9 Rebuild with Delay Cells for Hold and a Repair Stage
+======================================================
+
+The partitions' hold repair now takes the kit's delay cells
+(``hold_repair`` in ``flow/load.tcl``, commit ``6ea9fd5``). The drain was
+built again from its scan stage with that flow (``make -o
+build/pea_drain/stitched.odb drain-route THREADS=4``; the stages before
+the tree do no hold repair and were not run again): 1,178 hold buffers,
+all ``HB4xp67``, setup +6.3 ps at SS and hold +4.9 ps at FF at the hold
+stage. The detailed route ended with no violation in four passes
+(7,363, 1,189, 756 and 20 violations after passes 0 to 3, about 40 min,
+11.9 GB).
+
+Filled straight from the routed database, the final database read hold
+-1.2 ps at FF at one endpoint: the address pin ``addr_in[5]`` of the
+staging SRAM of bank 1, behind a ``BUFx5`` on 20.7 ps of wire that the
+global route had estimated shorter. The drain now takes the repair stage
+of the column too (``FINAL_INPUT_drain := eco.odb`` in the Makefile):
+extraction, slew and hold repair at the level's margins on the extracted
+parasitics, legalization of the new cells alone and an incremental
+route. It added 5 slew buffers and 14 hold buffers (37 nets touched, and
+181 scan enable nets unrouted and routed again), and its route ended
+with no violation. The final database reads setup +11.0 ps at SS and
+hold +10.1 ps at FF (``reports/final_slack.rpt``).
+
+The sign-off run (``signoff run signoff/pea_drain.toml --out
+build/signoff/pea_drain -j 3 --record``, 17 min) passed every check in
+both modes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 480 s
+   PASS  ir           2 of 2 items passed, 686 s
+   PASS  clocks       10 of 10 items passed, 721 s
+   PASS  drc          3 of 3 items passed, 981 s
+   PASS  mutants      2 of 2 items passed, 1031 s
+   SIGNOFF PASS pea_drain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``): setup +11.8 ps at SS, hold +10.1 ps
+at FF, drop 0.210% on VSS and 0.213% on VDD at the scale store's SRAM,
+port skew 12.5 ps at SS (0 of 947 port registers over 44.4 ps), the
+worst register clock pin 43.3 ps at TT, 4,953 um2 of cells (5,035 in
+section 8) and 36.2 mW. The scan shift simulation, the layout picture
+and the rounding trial of ``runs/drain_rounding_trial.rst`` were not run
+again on this build.

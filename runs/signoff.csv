@@ -15,15 +15,15 @@ pea_column,timed_endpoints,63972
 pea_column,wire_length_um,481630
 pea_drain,bench_cycles,4496
 pea_drain,bench_lane_busy_pct,63.1
-pea_drain,cell_area_um2,5034.93
+pea_drain,cell_area_um2,4953.25
 pea_drain,core_area_um2,15045.6
 pea_drain,die_area_um2,15612
 pea_drain,excepted_endpoints,0
 pea_drain,exceptions,2
-pea_drain,hold_slack_ns,0.007116
+pea_drain,hold_slack_ns,0.01014
 pea_drain,period_ns,0.8888
-pea_drain,power_mw,36.3022
-pea_drain,setup_slack_ns,0.024203
+pea_drain,power_mw,36.2162
+pea_drain,setup_slack_ns,0.011811
 pea_drain,synth_cells,37436
 pea_drain,timed_endpoints,17852
-pea_drain,wire_length_um,194513
+pea_drain,wire_length_um,190472

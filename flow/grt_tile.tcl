@@ -162,13 +162,18 @@ puts "Non-default rules taken off: $cleared nets"
 # registers in the west region, 429 nets crossed the channel at x = 80 um
 # and the route ended at an overflow of 171, 156 of it one net that found
 # no track at the channel's west end and crossed column 0 instead. A
-# twentieth is now held back on M4 and M6 (528 tracks), and the router
-# gets more rounds. M2 keeps a quarter for the pins of the packed registers.
+# twentieth held back on M4 and M6 (528 tracks) and the copies of the
+# north channel registers packed over their columns' pins, 80 rounds left
+# an overflow of 10, one track on each of seven horizontal edges of the
+# north channel at the west ends of column 1's copy (x = 185.8 and 222.3
+# um), and the router asked for 2% in place of 5%. A fiftieth is now held
+# back on M4 and M6 (about 11 more tracks across the channel). M2 keeps a
+# quarter for the pins of the packed registers.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.02
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.02
 
 if {[move_stranded_cells]} {
   detailed_placement -max_displacement {100 100}

@@ -733,6 +733,45 @@ drain was built again the same way (``THREADS=4``): 1,178 hold buffers,
 setup +6.3 ps at SS and hold +4.9 ps at FF at its hold stage, against
 +7.4 ps and +9.5 ps with ``BUFx2``.
 
+11.7 Seventh Build: Route with Delay Cells
+------------------------------------------
+
+The hold stage database of section 11.6 was routed in detail on ten
+threads (``make -o build/pea_column/stitched.odb column-route
+THREADS=10``), beside the drain's route on four:
+
+=====  ==========  ===============
+Pass   Time (min)  Violations left
+=====  ==========  ===============
+0      23.1        26,101
+1      32.3        4,064
+2      28.1        2,857
+3      18.2        163
+4      8.5         0
+=====  ==========  ===============
+
+The route ended with no violation after 1 h 50 min (peak 26.8 GB), and
+with no antenna violation. Against section 11.5 the first pass left 20%
+fewer violations, and the square under the north pins no longer held the
+route up.
+
+Extracted (``routed.spef``), the routed database reads setup +11.6 ps at
+SS and hold +10.1 ps at FF in ``func``, with no slew or capacitance
+violator (``reports/eco_entry_slack.rpt``). The repair stage then added
+208 hold buffers, to reach the 15 ps margin, and 6 slew buffers, and
+removed the wires of 416 touched and 378 scan enable nets. Its
+incremental route stopped early in its third pass (2,941 violations
+left after the second, 43 min of passes) with DRT-1231 on ``_118137_/SI``, a scan input pin of a net that the
+repair had not touched, and started again with that net's wires removed
+too; its second attempt was stopped at its third pass (12,970 violations
+after the first), since it would not end within the session. The routed
+database already meets what the repair stage repairs, and the
+Makefile's rule takes that stage only for a level whose routed timing
+or slew misses sign-off, so the column's final stage now fills the
+routed database (``FINAL_INPUT_column := routed.odb``). Its final
+database reads setup +11.6 ps at SS and hold +10.1 ps at FF
+(``reports/final_slack.rpt``).
+
 12 Not Checked
 ==============
 

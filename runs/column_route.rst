@@ -772,6 +772,32 @@ routed database (``FINAL_INPUT_column := routed.odb``). Its final
 database reads setup +11.6 ps at SS and hold +10.1 ps at FF
 (``reports/final_slack.rpt``).
 
+The first sign-off run (``signoff run signoff/pea_column.toml --out
+build/signoff/pea_column -j 8 --record``, 16 min) passed every check's
+own items and failed only on the four pending rows of the fourth build
+(``pea_column:electrical``, ``slack``, ``clocks`` and ``ir``), under
+which nothing failed any more. With those rows removed, the second run
+(``-j 10``, 13 min) passed every check in both modes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 142 s
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  clocks       10 of 10 items passed, 571 s
+   PASS  drc          3 of 3 items passed, 682 s
+   PASS  ir           2 of 2 items passed, 689 s
+   PASS  mutants      2 of 2 items passed, 773 s
+   SIGNOFF PASS pea_column: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``): setup +11.6 ps at SS, hold +10.1 ps
+at FF, slew 283.8 ps at worst against 320 ps, drop 0.245% on VSS at a
+partial sum SRAM and 0.206% on VDD at a weight store, port skew 18.8 ps
+at SS (0 of 388 port registers over 44.4 ps), the worst register clock
+pin 48.1 ps at TT, 11,212 um2 of cells (62.4%) and 70.3 mW. The layout
+picture ``runs/pea_column_routed.png`` was drawn again from this GDS. The
+column's views, its scan shift simulation and the target check were not
+run on this build.
+
 12 Not Checked
 ==============
 

@@ -282,6 +282,16 @@ Its figures (``runs/signoff.csv``): setup +11.8 ps at SS, hold +10.1 ps
 at FF, drop 0.210% on VSS and 0.213% on VDD at the scale store's SRAM,
 port skew 12.5 ps at SS (0 of 947 port registers over 44.4 ps), the
 worst register clock pin 43.3 ps at TT, 4,953 um2 of cells (5,035 in
-section 8) and 36.2 mW. The scan shift simulation, the layout picture
-and the rounding trial of ``runs/drain_rounding_trial.rst`` were not run
-again on this build.
+section 8) and 36.2 mW.
+
+On this build, the scan shift simulation
+(``scripts/scan_shift/scan_shift.py drain``) returned the pattern through
+both chains (2,101 stages each), the target check
+(``scripts/check_targets.py --level pea_drain``) met every target (54.8%
+utilization in the judged database, 0.0% SLVT), and the layout picture
+``runs/pea_drain_routed.png`` was drawn again (``make
+drain-routed-image``). The slack step of the rounding trial (``make
+eco-slack``, on a copy of this final database) reads 99.3 ps at the
+quotient stage of lane 2 against the 120 ps kept for the ECO (95.5 ps on
+the third run) and 275.0 ps at the result stage against 160 ps; the rest
+of the trial was not run again.

@@ -19,26 +19,22 @@ macros, passes its twelve bench runs, and holds the fixes of both reviews of
 the plan (R1 to R19 in [doc/design_review.rst](doc/design_review.rst)).
 
 The drain is signed off. Built from the frozen RTL with the flow of commit
-`4551c30` through scan, clock tree, routing and GDS, its sign-off run passes
-every check in both modes (SIGNOFF PASS, setup +24.2 ps at SS, hold +7.1 ps
-at FF; runs/drain_route.rst section 8); the build of commit `acae371`
-passed as well (+31.1 ps, +7.3 ps). The PE column is routed with a GDS (flow of commit `acae371`),
-and its full sign-off run (commit `3d28109` records it) ends SIGNOFF FAIL
-on slew at 79 pins (worst 373.4 ps against 320), hold at FF by 1.1 ps,
-clock slew at TT (65.1 ps against 60) and static drop (0.907% against
-0.3%), with DRC, LVS, equivalence, gate-level simulation and mutants
-passed. Its repair stage on the routed database (`make column-eco`)
-inserts 39 slew and 73 hold buffers, and its detailed route has not yet
-ended. The column's fifth build (grid of commit `0430166` with M5 straps
-over the partial sum SRAMs, leaf buffers pulled into their registers,
-slew repaired at a 30% margin and again in the hold stage) has reached
-its hold stage with no pin over the slew limit, setup -2.0 ps at SS and
-hold +13.1 ps at FF on global route parasitics (rebuilt with the flow of
-commit `4551c30`, and again with that of commit `998306d` to the same
-figures). The detailed route of that database was stopped after twelve
-passes at 578 violations: 598 of the 604 left after its tenth pass lie in
-one 10 um square under the west end of the column's north pins, where
-320 hold buffers fill the rows (runs/column_route.rst section 11.5). The tile, built on the routed
+`13a2f66` (hold repaired with the kit's delay cells, and a repair stage on
+its routed database) through scan, clock tree, routing and GDS, its
+sign-off run passes every check in both modes (SIGNOFF PASS, setup
++11.8 ps at SS, hold +10.1 ps at FF, drop 0.213%; runs/drain_route.rst
+section 9); the builds of commits `4551c30` and `acae371` passed as well.
+The PE column's seventh build (flow of commit `0a2177d`) takes hold
+repair with the kit's delay cells, which halves its hold buffers (2,606
+against 5,085) and leaves the rows under its north pins at 88% in place
+of 97%. Its detailed route then ended with no violation in five passes
+(1 h 50 min), where the sixth build's route stopped at 578 violations in
+that square. Its routed database reads setup +11.6 ps at SS and hold
++10.1 ps at FF on extracted parasitics with no slew violator, and the
+final database is filled from it (runs/column_route.rst sections 11.6 and
+11.7). Its sign-off run passes every check in both
+modes (SIGNOFF PASS, setup +11.6 ps at SS, hold +10.1 ps at FF, drop
+0.245%), so the column is signed off. The tile, built on the routed
 views of both partitions (flow of commit `84fa33d`, run 10), is routed
 without violations with a GDS. Its first full sign-off run ends SIGNOFF
 FAIL: bench, coverage, mutants, placement, grid, macros, routing, LVS
@@ -47,18 +43,14 @@ slew, port skew, clock slew and DRC (two V8 shapes of the grid) fail,
 and seven checks stop on 366 nets named like instances. A copy with
 those nets renamed passes equivalence, the RTL proof, gate-level
 simulation, power (372.4 mW) and static drop (1.44% against 2.7%), with
-hold -31.7 ps at FF. Run 12 (commit `4857040`: lane bits left out of the
-south channel, a copy of the north channel registers beside every
-column, the grid's stray M8 stripes removed, renamed nets and cut clock
-leaves) stopped in its global route stage: after 80 rounds (187 min) the
-router left an overflow of 295, 156 of it one net that crossed column 0
-where there is no track and the rest in the north channel over columns
-0 and 1. With each copy packed over its column's pins, a tile built on
-early views of both partitions (their hold stages) ended the same 80
-rounds at an overflow of 10, all in the north channel at column 1's copy
-(runs/tile_route.rst section 11.6). The figures of this paragraph come
-from the commits named in it; the flow of commit `4551c30` adds the
-column's changes.
+hold -31.7 ps at FF. Run 12 (commit `4857040`) stopped in its global
+route stage at an overflow of 295. With each copy of the north channel
+registers packed over its column's pins, a tile built on early views of
+both partitions (their hold stages) ended the same 80 rounds at an
+overflow of 10 (section 11.6), and with a fiftieth in place of a
+twentieth of M4 and M6 held back in the channels, at 2 (commit
+`0a2177d`, runs/tile_route.rst section 11.7). The figures of this
+paragraph come from the commits named in it.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -77,15 +69,14 @@ drain 61.776 x 252.720 um (`flow/floorplan.mk`, from `make outline`).
 
 The table below compares the targets with the measured figures. Each figure
 names the run that made it (records in [runs/](runs/README.rst)). The drain
-figures come from the RTL of commit `5648186`, its slack, drop and skew
-from the flow of commit `4551c30` and its routing, DRC and LVS figures from
-that of commit `acae371`; the others come from the commits that their
+figures come from the RTL of commit `5648186` and the flow of commit
+`13a2f66`; the others come from the commits that their
 records name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +24.2 ps (sign-off, extracted, flow `4551c30`); column +13.1 ps (sign-off, extracted); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +7.1 ps (sign-off, flow `4551c30`); column -1.1 ps, one endpoint (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +11.8 ps (sign-off, extracted, flow `13a2f66`); column +11.6 ps (sign-off, extracted, flow `0a2177d`); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +10.1 ps (sign-off, flow `13a2f66`); column +10.1 ps (sign-off, flow `0a2177d`); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat; worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -98,10 +89,10 @@ records name.
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.0% column, 0.0% drain, 2.3% tile (placed) | `floorplan_aspect` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off, flow `4551c30`); column 0.864% VDD, 0.907% VSS (sign-off, open); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
-| Clock skew at port registers | within 44 ps of the mean | drain 11.2 ps (sign-off, flow `4551c30`); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `tile_route` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off, flow `13a2f66`); column 0.206% VDD, 0.245% VSS (sign-off, flow `0a2177d`); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 12.5 ps (sign-off, flow `13a2f66`); column 18.8 ps (sign-off, flow `0a2177d`); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (258 rules, on 37 of 182 windows), LVS clean; column: 0 router violations and 0 antenna violations, DRC passed (on 47 of 234 windows), LVS passed; tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC and LVS passed (sign-off, flow `0a2177d`); tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -111,40 +102,16 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   selector bounds a lane near 72% at the stated densities, and the lock step
   of the PE rows costs the rest (design review R13 and R14). Dealing rows
   by cost across the whole layer gained 0.4 points and was not kept.
-- The PE column is routed without violations (fourth detailed route,
-  alone on eleven threads, seven passes in 5 h 9 min, up to 28.8 GB) and
-  has a GDS. Its full sign-off run fails slew at 79 pins (worst 373.4 ps),
-  hold at FF by 1.1 ps at one SRAM data input, clock slew at TT at six
-  register clock pins (65.1 ps against 60) and static drop (0.907% on
-  VSS, worst at the partial sum SRAMs on the column's east edge, against
-  0.3%); each stands in signoff/pending. The repair stage on the routed
-  database (`flow/eco.tcl`, `flow/eco_route.tcl`) buffers the slew nets
-  and repairs hold. Its detailed route stopped five times with DRT-1231,
-  always on a scan enable pin of a net that the repair did not touch; the
-  stage now removes the wires of every scan enable net too, and that
-  route ran without a stop into its second pass (5,220 violations at
-  80%) before the kernel killed it for lack of memory (28.4 GB) while
-  other runs shared the machine. It needs the machine to itself for
-  about three hours ([runs/column_route.rst](runs/column_route.rst)).
-  The column's fifth build (runs/column_route.rst section 11) carries
-  the denser grid to the partial sum SRAMs, moves the eight leaf buffers
-  that stood 36 to 47 um from their registers into them, and repairs slew
-  at a 30% margin after global route and again in the hold stage. At its
-  hold stage no pin is over the slew limit, setup is -2.0 ps at SS and
-  hold +13.1 ps at FF, and the worst register clock pin reads 57.0 ps at
-  TT against 60 on global route parasitics (section 11.4). Cutting the leaves over
-  60 um made its global route overflow (42 after 60 rounds), so the cut
-  was taken out. Built again with the flow of commit `998306d`, the
-  same database was routed in detail on ten threads: the first pass
-  left 32,613 violations, and the count fell slowly from the fourth
-  pass on, to 578 after the twelfth (3 h 5 min), when the route was
-  stopped. The router's report puts nearly all of them in one square at
-  (29, 245) um, where the hold buffers of the north inputs fill the rows
-  to 97% (5,085 hold buffers in the column). One site of padding in
-  detailed placement removed 3% of the first pass's violations and was
-  not kept (section 11.5). Its detailed route, final database and
-  sign-off run are open; the repair stage on the fourth route was not
-  run again.
+- The PE column's seventh build is routed without violations and filled
+  from its route (runs/column_route.rst section 11.7). Its sign-off run passes (SIGNOFF PASS);
+its first run listed only the four pending rows of the fourth build as
+stale, which were removed. Its
+  repair stage (`make column-eco`), which repairs hold to the 15 ps
+  margin, stopped once more in its incremental route with DRT-1231 on a
+  scan input pin of a net that the repair did not touch; it is no longer
+  on the column's path to its final database, and why the router finds
+  no access point there was not found. The column's views and the scan
+  shift simulation of this build were not made.
 - The tile's first full sign-off run (run 10,
   [runs/tile_route.rst](runs/tile_route.rst), section 9) fails setup at
   SS by 521.4 ps at the row broadcast into columns 2 and 3, slew at 156
@@ -200,8 +167,9 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   clock arrival script.
 - The rounding ECO was tried on a copy of the routed drain
   ([runs/drain_rounding_trial.rst](runs/drain_rounding_trial.rst)). The
-  signed-off drain keeps 95.5 ps at the quotient stage against the 120 ps
-  kept for the ECO. The ECO revision itself is not made.
+  signed-off drain keeps 99.3 ps at the quotient stage against the 120 ps
+  kept for the ECO (`make eco-slack` on the build of runs/drain_route.rst
+  section 9). The ECO revision itself is not made.
 - The PE column, the drain and the top hold more cells than the plan
   estimated, because of the storage that the skipping selector and the
   four-lane drain need (runs/synth_lanes.rst).
@@ -240,9 +208,9 @@ the tile, run in OpenROAD with a stage's environment) and
 `tile`), with results under `build/`. A partition continues through
 `LEVEL-stitch`, `LEVEL-cts`, `LEVEL-grt`, `LEVEL-hold`, `LEVEL-route`,
 `LEVEL-final` (GDS) and `LEVEL-views` (LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC). The column's final stage takes the database of
-its repair stage (`column-eco`: extraction, slew and hold repair and an
-incremental route), and
+netlist, SPEF and SDC). The drain's final stage takes the database of
+its repair stage (`LEVEL-eco`: extraction, slew and hold repair and an
+incremental route), the column's its route, and
 `make signoff-LEVEL` runs the sign-off command on it. `make handoff` builds
 the GDS and views of every level, and `make signoff` builds every level from
 the RTL, runs the sign-off command on each and then the project's own

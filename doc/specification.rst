@@ -615,8 +615,9 @@ Column k            65.232 +     88.992 x     ``pea_column``, k = 0 to 3
                     100.656 k    252.720
 Drain               467.856      61.776 x     ``pea_drain``
                                  252.720
-North channel       53.568       10.8 high    row buses, template, weights, pipeline
-South channel       53.568       10.8 high    result buses, pass-through stage
+North channel       53.568       10.8 high    row and weight buses, drain inputs
+South channel       53.568       10.8 high    template and result buses, pass-through
+                                              stage
 East strip          529.632      11.664 wide  east port registers
 ==================  ===========  ===========  ===========================================
 
@@ -629,12 +630,14 @@ and 3,511 um2 of macros, which at 54% needs 61.776 um of width. The height was
 chosen so that the tile comes out near 2 to 1 with these widths.
 
 Top-level signals cross the partitions only on M7, which is vertical, so all
-west to east buses run in the north and south channels. A column takes its
-row, template and weight buses on its north edge and gives its result bus on
-its south edge. Inside a column the four PEs are stacked north to south, each
-with its partial-sum buffer against its own logic, and the two weight stores
-sit at mid-height. Every macro's pins, all on its left edge, face the logic
-that uses them. The ``west_`` and ``east_pass_`` pins are at the south end of
-their edges at the same heights and in the same order, the result pins in the
-middle of the east edge, and the load, register, clock and reset pins on the
-north edge above the west region. The scan pins are on the south edge.
+west to east buses run in the north and south channels. A column takes its row
+and weight buses on its north edge, and its template bus on its south edge,
+where it also gives its result bus: the north channel has too few tracks for
+all three broadcasts to four columns. Inside a column the four PEs are stacked
+north to south, each with its partial-sum buffer against its own logic, and
+the two weight stores sit at mid-height. Every macro's pins, all on its left
+edge, face the logic that uses them. The ``west_`` and ``east_pass_`` pins are
+at the south end of their edges at the same heights and in the same order, the
+result pins in the middle of the east edge, and the load, register, clock and
+reset pins on the north edge above the west region. The scan pins are on the
+south edge.

@@ -3,10 +3,12 @@
 # Column pins by edge
 # ----------------------------------------------------------------------
 
-# Row, template and weight buses come down from the north channel, and the
-# result bus and scan leave into the south channel.
-set north [get_ports {clk rst_n cfg_* grp_* wt_* tpl_* row_* perf_* idle}]
-set south [get_ports {res_* scan_*}]
+# Row and weight buses come down from the north channel. The template bus
+# comes up from the south channel, and the result bus and scan leave into
+# it: the north channel has no tracks left for the template broadcast
+# beside the row and weight buses of four columns.
+set north [get_ports {clk rst_n cfg_* grp_* wt_* row_* perf_* idle}]
+set south [get_ports {tpl_* res_* scan_*}]
 
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*

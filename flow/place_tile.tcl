@@ -322,16 +322,17 @@ foreach entry [lsort -integer -index 1 $columns] {
   incr index
 }
 
-# The drain's registers stand at the foot of the channel between the last
-# column and the drain. The north channel has no tracks left for their
-# wires beside the column broadcasts, so their inputs come along the
-# south channel and their outputs climb to the drain's north pins.
+# The drain's north input registers stand in the north channel over the
+# drain, at the drain's own north pins. Once the template bus runs in the
+# south channel, the north channel has tracks for their inputs beside the
+# row and weight broadcasts, and the south channel under the last column
+# has none to spare beside the result buses.
 set last_column [lindex [lsort -integer -index 1 $columns] end 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pea_drain"} {
     set box [$inst getBBox]
     pack_stage drain_north [unclaimed drain_north [partition_stage $inst north]] \
-      [[$last_column getBBox] xMax] [$box xMin] [$core yMin] [$box yMax] [$box yMin] 1
+      [[$last_column getBBox] xMax] [$box xMax] [$box yMax] [$core yMax] [$box yMax] 1
   }
 }
 

@@ -49,7 +49,7 @@ PIN_EDGES = {
         ("cfg_*", "north"),
         ("grp_*", "north"),
         ("wt_wr_*", "north"),
-        ("tpl_*", "north"),
+        ("tpl_*", "south"),
         ("row_*", "north"),
         ("perf_*", "north"),
         ("idle", "north"),

@@ -36,6 +36,16 @@ create_clock -name axil_clk -period $axil_period \
 set_clock_uncertainty -setup 27.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
+# Pin skew between the clocks
+# The chip may deliver axil_clk up to 60 ps ahead of or behind clk at the
+# tile's pins, because its divider sits outside the tile. Paths between the
+# two clocks, in both directions, take that skew on top of the uncertainty.
+set clock_pin_skew 60.0
+foreach {from to} {clk axil_clk axil_clk clk} {
+  set_clock_uncertainty -setup [expr {27.0 + $clock_pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold  [expr {8.0 + $clock_pin_skew}]  -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # ======================================================================
 # Mode
 # ======================================================================

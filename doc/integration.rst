@@ -20,7 +20,9 @@ The chip delivers ``clk`` and ``axil_clk`` to every tile. ``axil_clk`` must be
 ``clk`` divided by two, rising with every second rising edge of ``clk``, with
 the divider outside the tile, so that the AXI4-Lite master and the tile see
 the same clock. The two clocks are timed together, and no crossing between
-them is synchronized.
+them is synchronized. At the tile's pins each ``axil_clk`` edge must come
+within 60 ps of the ``clk`` edge that it follows, early or late, so the
+chip's clock tree must balance the divider's delay to that window.
 
 Each reset may be asserted at any time without a clock and must be released
 while its clock runs. The tile synchronizes the release. The tile needs

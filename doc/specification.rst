@@ -418,10 +418,12 @@ Clock           Port      ``func``    ``shift``    Use
 
 ``axil_clk`` is ``clk`` divided by two outside the tile, rising with every
 second rising edge of ``clk``, and it enters as a port so that the AXI4-Lite
-master and the tile see the same clock. The clocks are timed together. Core
-status is read into ``axil_clk`` registers and settings are read by the core
-without synchronizers. The ``COMMIT`` acknowledge is a toggle, so that the
-slower domain cannot miss it.
+master and the tile see the same clock. The clocks are timed together. At the
+tile's pins an ``axil_clk`` edge may come up to 60 ps before or after the
+``clk`` edge that it follows, and every path between the two clocks is timed
+with that skew in both directions. Core status is read into ``axil_clk``
+registers and settings are read by the core without synchronizers. The
+``COMMIT`` acknowledge is a toggle, so that the slower domain cannot miss it.
 
 8.2 Resets
 ----------

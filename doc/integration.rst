@@ -22,8 +22,10 @@ the divider outside the tile, so that the AXI4-Lite master and the tile see
 the same clock. The two clocks are timed together, and no crossing between
 them is synchronized.
 
-Each reset may be asserted at any time without a clock and must be released
-while its clock runs. The tile synchronizes the release. The tile needs
+Each reset may be asserted at any time without a clock. It must stay low for
+at least three rising edges of its own clock (2.7 ns for ``rst_n`` and 5.4 ns
+for ``axil_rst_n`` at the ``func`` clocks) and be released while its clock
+runs. The tile synchronizes the release. The tile needs
 ``rst_n`` to be asserted once after power-up before the first layer, and
 after a core reset the template and the scale and bias table must be loaded
 again. A core reset also clears ``CTRL.COMMIT``, so software must write the

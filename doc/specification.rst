@@ -434,7 +434,9 @@ synchronizer's output falls at any phase of the clock, so it drives only stage
 synchronous reset of the top's flops in that domain, and the partitions get
 stage 3 of the core reset through two pipeline registers. The synchronizer
 releases only at the second edge after its input rises, so stage 3 stays low
-for at least two cycles however short the reset pulse is.
+for at least two cycles. Each reset input must stay low for at least three
+rising edges of its own clock (2.7 ns for ``rst_n`` and 5.4 ns for
+``axil_rst_n`` at the ``func`` clocks).
 
 The ready and valid outputs of the tile ports come from handshake flops that
 are cleared from stage 2, one cycle ahead of the logic behind them, and held

@@ -84,7 +84,7 @@ records name.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +11.8 ps (sign-off, extracted, flow `13a2f66`); column +11.6 ps (sign-off, extracted, flow `0a2177d`); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
 | Hold at FF | no negative slack | drain +10.1 ps (sign-off, flow `13a2f66`); column +10.1 ps (sign-off, flow `0a2177d`); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
-| Lane busy on the sustained layer | at least 75% | 63.1% (open) | `bench_lane_busy`, `bench_dealing` |
+| Lane busy on the sustained layer | at least 75% | 63.1% with `LANES` = 2, and 61.7% to 62.8% with `LANES` = 4 over four seeds, each the total of four random instances (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat; worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
 | `LANES` | 2 to 4 | 2 | `synth_lanes` |

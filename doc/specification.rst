@@ -578,7 +578,7 @@ requirements.
 Macro               Power    Count
 ==================  =======  ========
 fakeram_256x128     6.0 mW   4
-fakeram_256x64      4.0 mW   7
+fakeram_256x64      4.0 mW   10
 fakeregfile_64x64   3.0 mW   16
 fakeram7_256x32     2.5 mW   2
 ==================  =======  ========

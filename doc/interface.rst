@@ -81,11 +81,14 @@ Port                   Dir    Width  Clock     Function
 The register port accepts a write in the cycle after both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are seen high while no write response
 is waiting (``s_axil_awready`` and ``s_axil_wready`` rise together for one
-cycle), and then raises ``s_axil_bvalid``. The ready signals come from
-registers, because the port budgets leave no room for a path from valid to
-ready. It accepts a read when no read response is waiting, and the
-read data is the register's value in the cycle of the address handshake. A
-write and a read of one register in the same cycle therefore read the old
+cycle), and then raises ``s_axil_bvalid``. A read is accepted in the cycle
+after ``s_axil_arvalid`` is seen high while no read response is waiting
+(``s_axil_arready`` is high for one cycle), and ``s_axil_rvalid`` rises in the
+next cycle. A response counts as waiting up to and including the edge at which
+it is taken. The ready signals come from registers, because the port budgets
+leave no room for a path from valid to ready. The read data is the register's
+value in the cycle of the address handshake. A write and a read of one
+register in the same cycle therefore read the old
 value. Bytes are written as ``s_axil_wstrb`` enables them. Unused addresses
 and unused bits read 0 and ignore writes. Counters wrap.
 
@@ -109,7 +112,7 @@ Offset  Name             Type  Reset    Fields
                                         [8] ``KERNEL3``; [9] ``RELU``; [13:10] ``GROUPS_M1``;
                                         [18:14] ``TLEN_M1`` (template words per pass - 1); locked
                                         while ``COMMIT`` is set
-0x08    ``STATUS``       RO    0        [0] ``LAYER_BUSY``; [1] ``BANK0_FULL``; [2] ``BANK1_FULL``;
+0x08    ``STATUS``       RO    0xC0     [0] ``LAYER_BUSY``; [1] ``BANK0_FULL``; [2] ``BANK1_FULL``;
                                         [3] ``TEMPLATE_READY``; [4] ``TABLE_READY``;
                                         [5] ``FILL_COMPLETE``; [6] ``WEST_SKIP``; [7] ``LOAD_SKIP``
 0x0C    ``DROPS``        RO    0        [15:0] banks dropped
@@ -131,7 +134,9 @@ Offset  Name             Type  Reset    Fields
 
 ``WEST_SKIP`` and ``LOAD_SKIP`` are set from a core reset until the front end
 or the load port takes a beat with its first-beat mark (specification, sections
-4.2 and 5.1). ``DEAL`` registers of dealing groups past the last one read 0,
+4.2 and 5.1). ``FILL_COMPLETE`` is set while the fill-side weight set holds
+``GROUP`` filters and has not been swapped in. ``DEAL`` registers of dealing
+groups past the last one read 0,
 and a null row reads as row 0 with its present bit clear. ``PERF_*`` and
 ``ROWLAST*`` are cleared when a layer starts and hold their values after its
 window closes. ``STARVE``, ``OFFER`` and ``QUAD`` count only inside the window.
@@ -171,6 +176,8 @@ West beat in the first cycle after a core reset        Refused until ``west_trea
                                                        is beat 0 of a frame.
 Scale store write while the drain reads it             The drain's read goes first, and the write waits in the
                                                        drain's write queue.
+``CTRL.CLEAR`` at a drop or at a filter's last beat    The order is free. The count is cleared, or keeps that one
+                                                       event.
 Result for a partial-sum address still occupied        The lane waits until the result arbiter has read it.
 =====================================================  ==============================================================
 

@@ -112,8 +112,9 @@ skid buffer with a registered ready: the west input stage at the west pins, a
 stage in the south channel and the east output stage at the east pins. While
 ``east_pass_tready`` is high, a beat accepted at clock edge n is valid on
 ``east_pass_tvalid`` after edge n + 2, which is within the latency limit of 4
-cycles. Each cycle that the east port refuses adds at most one cycle. No ready
-path runs combinationally from the east port to the west port.
+cycles. A beat's latency grows by at most the number of cycles that the east
+port has refused since the pass-through was last empty. No ready path runs
+combinationally from the east port to the west port.
 
 ``west_tready`` and every ``east_pass_`` output come straight from the flops
 of their stage, with no gate between flop and pin, and ``east_pass_tready``
@@ -140,7 +141,8 @@ At the first beat of a frame the front end samples ``W`` and ``H`` from the
 each input row of the frame (row ``n / W``). Beats past the 256th are not
 stored. At the end of the frame the bank is full and valid when the frame had
 exactly ``H * W`` beats. Otherwise the bank is dropped, freed at once, and
-``DROPS`` is incremented. A full bank is also dropped at the layer start when
+``DROPS`` is incremented. A dropped frame's bank takes the next frame. A full
+bank is also dropped at the layer start when
 its sampled ``W`` and ``H`` differ from the committed ones, and the layer then
 waits for the next bank.
 
@@ -333,6 +335,10 @@ with its lane and position, with credits. The order is fixed: pass number
 ascending, then PE row 0 to 3, then lane 0 to ``LANES - 1``. Results of null
 rows are read and dropped. All four columns therefore send the results of one
 position and lane in the same order.
+
+Each column delivers about 0.44 results a cycle (2048 results in about 4,625
+cycles), and this rate bounds 1 x 1 layers. A dense 1 x 1 layer keeps its
+lanes about 44% busy with ``LANES`` = 4.
 
 7 Drain
 =======

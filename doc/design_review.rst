@@ -71,7 +71,8 @@ are minor.
      - serious
      - The drain holds the scale words of the current group in
        double-buffered registers, loaded when it takes a group descriptor
-       (specification 7.1).
+       (specification 7.1). Dense 1 x 1 layers are then bounded by the
+       columns' result buses (specification 6.5).
      - ``test=r5_dense1x1``: ``PERF_QUAD`` is at least 95% of
        ``PERF_OFFER``.
    * - R6

@@ -137,14 +137,13 @@ word are written as 0. A frame is the beats up to and including the beat with
 ``west_tlast``. Beat ``n`` holds pixel ``n`` in row-major order.
 
 At the first beat of a frame the front end samples ``W`` and ``H`` from the
-``LAYER`` register and keeps them with the bank. It counts the nonzero bytes of
-each input row of the frame (row ``n / W``). Beats past the 256th are not
+``LAYER`` register and keeps them with the bank. It counts the nonzero bytes
+of each input row of the frame (row ``n / W``). Beats past the 256th are not
 stored. At the end of the frame the bank is full and valid when the frame had
 exactly ``H * W`` beats. Otherwise the bank is dropped, freed at once, and
 ``DROPS`` is incremented. A dropped frame's bank takes the next frame. A full
-bank is also dropped at the layer start when
-its sampled ``W`` and ``H`` differ from the committed ones, and the layer then
-waits for the next bank.
+bank is also dropped at the layer start when its sampled ``W`` and ``H``
+differ from the committed ones, and the layer then waits for the next bank.
 
 The banks are used in turn. A bank is free again once the broadcaster has read
 it for the last group of its layer.
@@ -338,7 +337,8 @@ position and lane in the same order.
 
 Each column delivers about 0.44 results a cycle (2048 results in about 4,625
 cycles), and this rate bounds 1 x 1 layers. A dense 1 x 1 layer keeps its
-lanes about 44% busy with ``LANES`` = 4.
+lanes about 44% busy with ``LANES`` = 4, and at most about 89% busy with
+``LANES`` = 2.
 
 7 Drain
 =======

@@ -105,8 +105,8 @@ records name.
 
 Every miss is listed with its figure in [signoff/pending](signoff/pending).
 
-- Lane busy on the sustained layer is 63.1% against 75%. The eight-flag
-  selector bounds a lane near 72% at the stated densities, and the lock step
+- Lane busy on the sustained layer is 63.1% with `LANES` = 2 (61.7% to
+  62.8% with `LANES` = 4) against 75%. The eight-flag selector bounds a lane near 72% at the stated densities, and the lock step
   of the PE rows costs the rest (design review R13 and R14). Dealing rows
   by cost across the whole layer gained 0.4 points and was not kept.
 - The PE column's seventh build is routed without violations and filled

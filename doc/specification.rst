@@ -120,10 +120,15 @@ of their stage, with no gate between flop and pin, and ``east_pass_tready``
 loads only the east output stage.
 
 The west input stage passes a beat on when both the south stage and the front
-end can take it. The front end refuses a beat only while it must store the
-beat and the fill-side bank is not free, so a west beat is refused while both
-banks are occupied. ``west_tready`` falls one cycle ahead of a beat that would
-find no free bank.
+end can take it. Its ready flop takes the bank state as it will be once the
+beat that the stage holds in the next cycle is stored, so a west beat is
+refused while both banks are occupied, and ``west_tready`` falls one cycle
+ahead of a beat that would find no free bank. ``west_tready`` is thus low in
+the cycle after the edge at which the beat with ``west_tlast`` that fills the
+last free bank is accepted, and the front end never holds an accepted beat. A
+frame of one beat is counted as filling its bank before its geometry is
+checked, so when such a frame is dropped while the other bank is occupied,
+``west_tready`` is low for one cycle although a bank is free.
 
 4.2 Front end and banks
 -----------------------

@@ -11,6 +11,9 @@ module pea_front_end (
   input  logic [127:0] beat_data,
   input  logic         beat_last,
   input  logic         beat_user,
+  input  logic         next_valid,
+  input  logic         next_last,
+  input  logic         next_user,
   output logic         west_open_next,
   input  logic [3:0]   layer_width_m1,
   input  logic [3:0]   layer_height_m1,
@@ -50,6 +53,10 @@ module pea_front_end (
   logic [3:0]  height_m1;
   logic        column_last;
   logic        row_last;
+  logic        first_next;
+  logic [3:0]  column_next;
+  logic [3:0]  row_next;
+  logic        overrun_next;
   logic        fire;
   logic        store;
   logic        frame_good;
@@ -77,6 +84,31 @@ module pea_front_end (
   assign frame_good  = ~overrun & column_last & row_last;
   assign frame_drop  = store & beat_last & ~frame_good;
 
+  // Frame position after this cycle's beat
+  always_comb begin
+    first_next   = frame_first;
+    column_next  = column;
+    row_next     = row;
+    overrun_next = overrun;
+    if (store) begin
+      first_next = beat_last;
+      if (beat_last) begin
+        column_next  = 4'd0;
+        row_next     = 4'd0;
+        overrun_next = 1'b0;
+      end else if (column_last) begin
+        column_next = 4'd0;
+        if (row_last) begin
+          overrun_next = 1'b1;
+        end else begin
+          row_next = row + 4'd1;
+        end
+      end else begin
+        column_next = column + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skip        <= 1'b1;
@@ -86,29 +118,16 @@ module pea_front_end (
       overrun     <= 1'b0;
       beat_count  <= 9'd0;
     end else begin
-      skip <= skip_next;
-
+      skip        <= skip_next;
+      frame_first <= first_next;
+      column      <= column_next;
+      row         <= row_next;
+      overrun     <= overrun_next;
       if (store) begin
-        frame_first <= beat_last;
         if (beat_last) begin
-          column     <= 4'd0;
-          row        <= 4'd0;
-          overrun    <= 1'b0;
           beat_count <= 9'd0;
-        end else begin
-          if (column_last) begin
-            column <= 4'd0;
-            if (row_last) begin
-              overrun <= 1'b1;
-            end else begin
-              row <= row + 4'd1;
-            end
-          end else begin
-            column <= column + 4'd1;
-          end
-          if (!beat_count[8]) begin
-            beat_count <= beat_count + 9'd1;
-          end
+        end else if (!beat_count[8]) begin
+          beat_count <= beat_count + 9'd1;
         end
       end
     end
@@ -260,10 +279,25 @@ module pea_front_end (
     end
   end
 
-  // The west ready flop closes a cycle ahead of a beat that would find no
-  // free bank. A beat already inside the west stage then waits on
-  // beat_ready.
-  assign west_open_next = skip_next | ~full_next[fill_next];
+  // West ready
+  logic [3:0] ahead_width_m1;
+  logic [3:0] ahead_height_m1;
+  logic       ahead_skip;
+  logic       ahead_good;
+  logic       ahead_fill;
+
+  // The west ready flop sees the banks as they will be once the beat that
+  // the west stage holds next cycle is stored, so that no beat is taken
+  // that would find no free bank. A one-beat frame is counted as filling
+  // its bank, because its geometry is sampled only when it is stored.
+  assign ahead_width_m1  = (store & frame_first) ? layer_width_m1 : frame_width_m1;
+  assign ahead_height_m1 = (store & frame_first) ? layer_height_m1 : frame_height_m1;
+  assign ahead_skip      = skip_next & ~(next_valid & next_user);
+  assign ahead_good      = first_next
+                         | (~overrun_next & (column_next == ahead_width_m1) & (row_next == ahead_height_m1));
+  assign ahead_fill      = next_valid & ~ahead_skip & next_last & ahead_good;
+
+  assign west_open_next = ahead_skip | (ahead_fill ? ~full_next[~fill_next] : ~full_next[fill_next]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -330,6 +364,9 @@ module pea_front_end (
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(layer_start | bank_drop) || bank_ready);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !bank_release || in_use);
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) drops_waiting != 2'd3);
+
+  // A beat taken at the west pins always finds a free bank
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !beat_valid || beat_ready);
 
   // A reset frees both banks and nothing is stored while skipping, so the
   // marked beat that ends the skip always finds a free bank.

@@ -51,7 +51,9 @@ module pea_passthrough (
     .in_data     (west_beat),
     .out_valid   (east_valid),
     .out_ready   (east_ready),
-    .out_data    (east_beat)
+    .out_data    (east_beat),
+    .next_valid  (),
+    .next_data   ()
   );
 
 endmodule

@@ -16,7 +16,9 @@ module pea_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             next_valid,
+  output logic [WIDTH-1:0] next_data
 );
 
   logic [WIDTH-1:0] head_n;
@@ -86,6 +88,10 @@ module pea_skid #(
   assign out_data  = ~head_n;
   assign out_valid = head_valid;
   assign in_ready  = ready;
+
+  // Beat at the output in the next cycle
+  assign next_valid = advance ? spare_valid | accept : head_valid;
+  assign next_data  = !advance ? out_data : spare_valid ? spare : in_data;
 
   // ------------------------------------------------------------------
   // Assertions

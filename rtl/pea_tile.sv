@@ -95,6 +95,8 @@ module pea_tile
   logic                         west_valid;
   logic                         west_ready;
   logic [129:0]                 west_beat;
+  logic                         west_next_valid;
+  logic [129:0]                 west_next_beat;
   logic                         west_open_next;
   logic                         east_pass_valid;
   logic                         east_pass_ready;
@@ -372,7 +374,9 @@ module pea_tile
     .in_data     ({west_tuser, west_tlast, west_tdata}),
     .out_valid   (west_valid),
     .out_ready   (west_ready),
-    .out_data    (west_beat)
+    .out_data    (west_beat),
+    .next_valid  (west_next_valid),
+    .next_data   (west_next_beat)
   );
 
   pea_input u_input (
@@ -381,6 +385,9 @@ module pea_tile
     .west_valid       (west_valid),
     .west_ready       (west_ready),
     .west_beat        (west_beat),
+    .west_next_valid  (west_next_valid),
+    .west_next_last   (west_next_beat[128]),
+    .west_next_user   (west_next_beat[129]),
     .west_open_next   (west_open_next),
     .east_pass_valid  (east_pass_valid),
     .east_pass_ready  (east_pass_ready),
@@ -427,7 +434,9 @@ module pea_tile
     .in_data     ({load_tdest, load_tuser, load_tlast, load_tdata}),
     .out_valid   (load_valid),
     .out_ready   (load_ready),
-    .out_data    ({load_dest, load_user, load_last, load_data})
+    .out_data    ({load_dest, load_user, load_last, load_data}),
+    .next_valid  (),
+    .next_data   ()
   );
 
   pea_load_port u_load_port (
@@ -875,7 +884,9 @@ module pea_tile
     .in_data     (east_pass_beat),
     .out_valid   (east_pass_tvalid),
     .out_ready   (east_pass_tready),
-    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata})
+    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata}),
+    .next_valid  (),
+    .next_data   ()
   );
 
   pea_skid #(
@@ -891,7 +902,9 @@ module pea_tile
     .in_data     ({drain_out_tlast, drain_out_tuser, drain_out_tdata}),
     .out_valid   (east_res_tvalid),
     .out_ready   (east_res_tready),
-    .out_data    ({east_res_tlast, east_res_tuser, east_res_tdata})
+    .out_data    ({east_res_tlast, east_res_tuser, east_res_tdata}),
+    .next_valid  (),
+    .next_data   ()
   );
 
   // ==================================================================

@@ -46,6 +46,10 @@ module tb_pea_input;
   logic         west_ready;
   logic [129:0] west_beat;
   logic         west_open_next;
+  logic         west_next_valid;
+  logic [129:0] west_next_beat;
+  logic         west_next_last;
+  logic         west_next_user;
   logic         east_pass_valid;
   logic         east_pass_ready;
   logic [129:0] east_pass_beat;
@@ -63,8 +67,13 @@ module tb_pea_input;
     .in_data     ({west_tuser, west_tlast, west_tdata}),
     .out_valid   (west_valid),
     .out_ready   (west_ready),
-    .out_data    (west_beat)
+    .out_data    (west_beat),
+    .next_valid  (west_next_valid),
+    .next_data   (west_next_beat)
   );
+
+  assign west_next_last = west_next_beat[128];
+  assign west_next_user = west_next_beat[129];
 
   pea_input dut (.*);
 
@@ -81,7 +90,9 @@ module tb_pea_input;
     .in_data     (east_pass_beat),
     .out_valid   (east_pass_tvalid),
     .out_ready   (east_pass_tready),
-    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata})
+    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata}),
+    .next_valid  (),
+    .next_data   ()
   );
 
   initial clk = 1'b0;

@@ -72,7 +72,9 @@ module tb_pea_passthrough;
     .in_data     ({west_tuser, west_tlast, west_tdata}),
     .out_valid   (west_valid),
     .out_ready   (west_ready),
-    .out_data    (west_beat)
+    .out_data    (west_beat),
+    .next_valid  (),
+    .next_data   ()
   );
 
   pea_passthrough dut (
@@ -104,7 +106,9 @@ module tb_pea_passthrough;
     .in_data     (east_beat),
     .out_valid   (east_pass_tvalid),
     .out_ready   (east_pass_tready),
-    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata})
+    .out_data    ({east_pass_tuser, east_pass_tlast, east_pass_tdata}),
+    .next_valid  (),
+    .next_data   ()
   );
 
   initial clk = 1'b0;

@@ -72,4 +72,6 @@ A layer is run by these steps:
 Results leave on ``east_res_`` as one staging bank of ``H * W`` lines for each
 group (two groups with ``LANES`` = 2), each bank ending with
 ``east_res_tlast``. ``STATUS.LAYER_BUSY`` falls once the last template word of
-the layer is broadcast, and the next committed layer can start then.
+the layer is broadcast. The next committed layer starts once every column has
+also finished the layer and read out its partial sums, because the columns
+take the width and kernel of a layer at its start.

@@ -149,7 +149,8 @@ AXI4-Lite write and read of one register in one cycle  The read returns the valu
 ``COMMIT`` set in the cycle a bank completes           The layer starts in a later cycle on that bank, because the
                                                        start condition is taken from registered state.
 ``COMMIT`` set while a layer runs                      It stays set and starts the next layer once the running layer
-                                                       has broadcast its last word.
+                                                       has broadcast its last word and every column has finished it
+                                                       and read out its partial sums.
 ``COMMIT`` write and ``axil_rst_n`` in one cycle       ``COMMIT`` is cleared.
 ``COMMIT`` write while the core is in reset            ``COMMIT`` stays clear while the last core reset stage is low
                                                        (specification, section 8.2), and the write is answered OKAY.

@@ -94,6 +94,8 @@ acknowledge.
 The layer starts in the first cycle in which all of these hold:
 
 - ``COMMIT`` is set and has not been taken yet,
+- every column has finished the previous layer, with its template queue,
+  windows and lanes empty and its partial-sum buffers read out,
 - the oldest full activation bank is valid (section 4.2),
 - the template and the scale and bias table are loaded (section 5),
 - the fill-side weight set holds a complete group (section 5.3),

@@ -33,6 +33,7 @@ module pea_control
 
   // Columns and sequencer
   input  logic                 credits_full,
+  input  logic [COLUMNS-1:0]   idle,
   input  logic [COLUMNS-1:0]   grp_loaded,
   output logic                 grp_start,
   output logic                 group_go,
@@ -81,12 +82,15 @@ module pea_control
   logic [8:0]         positions;
   logic [COLUMNS-1:0] loaded;
   logic               shadow_relu;
+  logic [1:0]         full_history;
+  logic               columns_done;
 
   // ==================================================================
   // Layer start
   // ==================================================================
 
   assign launch = (state == IDLE)
+                & columns_done
                 & (holdoff == 2'd0)
                 & commit_armed
                 & commit
@@ -102,6 +106,20 @@ module pea_control
   // never meets the first beat of a new item.
   assign layer_busy = state != IDLE;
   assign layer_hold = layer_busy | launch;
+
+  // The columns take the new width and kernel at once, so a layer starts
+  // only after every column has finished the one before. Credits return as
+  // words enter the PE windows, so the idle reports count only once every
+  // credit has been back for two cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_history <= '0;
+    end else begin
+      full_history <= {full_history[0], credits_full};
+    end
+  end
+
+  assign columns_done = credits_full & (&full_history) & (&idle);
 
   // COMMIT stays high for a few cycles after the acknowledge, so a taken
   // commit is ignored until it has been seen low.

@@ -514,6 +514,7 @@ module pea_tile
     .set_free         (set_free),
     .layer_hold       (layer_hold),
     .credits_full     (credits_full),
+    .idle             (idle),
     .grp_loaded       (grp_loaded),
     .grp_start        (grp_start),
     .group_go         (group_go),

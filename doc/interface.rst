@@ -164,6 +164,10 @@ Filter beat for a complete fill-side set               Held (``load_tready`` low
                                                        in.
 Template or table beat while a layer runs              Held until the layer has broadcast its last word. Table beats
                                                        are also held while the drain holds a descriptor.
+Template or table beat after a complete filter set     Held until the layer that takes the set has broadcast its last
+                                                       word, so that layer computes with the template and table
+                                                       loaded ahead of the set. A complete set holds nothing while
+                                                       the template or table is still loading.
 Load beat in the first cycle after a core reset        Refused until ``load_tready`` rises, then dropped up to the
                                                        first beat with ``load_tuser`` set, which starts an item.
 Both banks full and a west beat                        Refused (``west_tready`` low) until a bank is freed.

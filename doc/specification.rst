@@ -225,7 +225,13 @@ tdest      Target             Item
 
 A template or table load clears ``TEMPLATE_READY`` or ``TABLE_READY`` at its
 first beat and sets it at its last. Template and table beats are held (ready
-low) while a layer runs. Beats past address 255 are dropped, and so are filter beats past the 32nd,
+low) while a layer runs, and while the fill-side filter set is complete with
+the template and table loaded. A layer therefore computes with the template
+and table that were loaded before its first filter set was complete, and an
+item that follows a complete set waits until the layer that takes the set has
+broadcast its last word. While the template or the table is still loading, a
+complete set holds nothing, so the hold never keeps a layer from starting.
+Beats past address 255 are dropped, and so are filter beats past the 32nd,
 whose weights are not counted.
 
 After a core reset the load port accepts and drops every beat until a beat

@@ -102,10 +102,13 @@ module pea_control
 
   assign geometry_match = (bank_width_m1 == layer[3:0]) & (bank_height_m1 == layer[7:4]);
 
-  // Template and table loads also wait in the start cycle, so a start
-  // never meets the first beat of a new item.
+  // A template or table item that follows a complete filter set belongs to
+  // a later layer, so it waits until the layer that takes the set has
+  // broadcast its last word. The hold applies only with the template and
+  // table loaded, so it never keeps a layer from starting, and it covers
+  // the start cycle.
   assign layer_busy = state != IDLE;
-  assign layer_hold = layer_busy | launch;
+  assign layer_hold = layer_busy | (fill_complete & template_ready & table_ready);
 
   // The columns take the new width and kernel at once, so a layer starts
   // only after every column has finished the one before. Credits return as

@@ -154,7 +154,8 @@ AXI4-Lite write and read of one register in one cycle  The read returns the valu
 ``COMMIT`` set in the cycle a bank completes           The layer starts in a later cycle on that bank, because the
                                                        start condition is taken from registered state.
 ``COMMIT`` set while a layer runs                      It stays set and starts the next layer once the running layer
-                                                       has broadcast its last word.
+                                                       has broadcast its last word and every column has finished it
+                                                       and read out its partial sums.
 ``COMMIT`` write and ``axil_rst_n`` in one cycle       ``COMMIT`` is cleared.
 ``COMMIT`` write while the core is in reset            ``COMMIT`` stays clear while the last core reset stage is low
                                                        (specification, section 8.2), and the write is answered OKAY.
@@ -168,6 +169,10 @@ Filter beat for a complete fill-side set               Held (``load_tready`` low
                                                        in.
 Template or table beat while a layer runs              Held until the layer has broadcast its last word. Table beats
                                                        are also held while the drain holds a descriptor.
+Template or table beat after a complete filter set     Held until the layer that takes the set has broadcast its last
+                                                       word, so that layer computes with the template and table
+                                                       loaded ahead of the set. A complete set holds nothing while
+                                                       the template or table is still loading.
 Load beat in the first cycle after a core reset        Refused until ``load_tready`` rises, then dropped up to the
                                                        first beat with ``load_tuser`` set, which starts an item.
 Both banks full and a west beat                        Refused (``west_tready`` low) until a bank is freed.

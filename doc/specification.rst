@@ -94,6 +94,8 @@ acknowledge.
 The layer starts in the first cycle in which all of these hold:
 
 - ``COMMIT`` is set and has not been taken yet,
+- every column has finished the previous layer, with its template queue,
+  windows and lanes empty and its partial-sum buffers read out,
 - the oldest full activation bank is valid (section 4.2),
 - the template and the scale and bias table are loaded (section 5),
 - the fill-side weight set holds a complete group (section 5.3),
@@ -121,10 +123,15 @@ of their stage, with no gate between flop and pin, and ``east_pass_tready``
 loads only the east output stage.
 
 The west input stage passes a beat on when both the south stage and the front
-end can take it. The front end refuses a beat only while it must store the
-beat and the fill-side bank is not free, so a west beat is refused while both
-banks are occupied. ``west_tready`` falls one cycle ahead of a beat that would
-find no free bank.
+end can take it. Its ready flop takes the bank state as it will be once the
+beat that the stage holds in the next cycle is stored, so a west beat is
+refused while both banks are occupied, and ``west_tready`` falls one cycle
+ahead of a beat that would find no free bank. ``west_tready`` is thus low in
+the cycle after the edge at which the beat with ``west_tlast`` that fills the
+last free bank is accepted, and the front end never holds an accepted beat. A
+frame of one beat is counted as filling its bank before its geometry is
+checked, so when such a frame is dropped while the other bank is occupied,
+``west_tready`` is low for one cycle although a bank is free.
 
 4.2 Front end and banks
 -----------------------
@@ -219,7 +226,13 @@ tdest      Target             Item
 
 A template or table load clears ``TEMPLATE_READY`` or ``TABLE_READY`` at its
 first beat and sets it at its last. Template and table beats are held (ready
-low) while a layer runs. Beats past address 255 are dropped, and so are filter beats past the 32nd,
+low) while a layer runs, and while the fill-side filter set is complete with
+the template and table loaded. A layer therefore computes with the template
+and table that were loaded before its first filter set was complete, and an
+item that follows a complete set waits until the layer that takes the set has
+broadcast its last word. While the template or the table is still loading, a
+complete set holds nothing, so the hold never keeps a layer from starting.
+Beats past address 255 are dropped, and so are filter beats past the 32nd,
 whose weights are not counted.
 
 After a core reset the load port accepts and drops every beat until a beat

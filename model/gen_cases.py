@@ -49,6 +49,7 @@ class LayerSpec:
     stray_marks: bool = False
     table_edit: object = None
     middle_load: list = None
+    shared_loads: bool = False
 
 
 # ----------------------------------------------------------------------
@@ -147,8 +148,9 @@ def load_beats(layers, tables):
         beats.extend(layer.lead_load or [])
         if layer.preload:
             beats.extend(item_beats(model.DEST_TEMPLATE, layer.preload))
-        beats.extend(item_beats(model.DEST_TEMPLATE, layer.template))
-        beats.extend(item_beats(model.DEST_TABLE, table))
+        if not layer.shared_loads:
+            beats.extend(item_beats(model.DEST_TEMPLATE, layer.template))
+            beats.extend(item_beats(model.DEST_TABLE, table))
         beats.extend(layer.middle_load or [])
         for index, weights in enumerate(layer.filters):
             words = [model.pack_bytes(weights[offset:offset + 8])
@@ -168,7 +170,9 @@ def build(name, layers, lanes, seed, out_dir):
     first = model.simulate(registers, west, load_beats(layers, blank), lanes)
     tables = []
     for layer, run in zip(layers, first.layers):
-        if layer.table is None:
+        if layer.shared_loads:
+            tables.append(tables[-1])
+        elif layer.table is None:
             tables.append(choose_table(rng, run, group, layer.bias_range))
         else:
             tables.append(layer.table)
@@ -374,22 +378,36 @@ def case_stall_rows(rng, lanes):
     return [standard_layer(rng, lanes, 16, 9, 16, False, 0.6, 50)]
 
 
+def case_banks_full(rng, lanes):
+    """Two layers of one setting on 4 x 4 frames, then a third frame one
+    beat short. The bench sends all three frames before the first COMMIT,
+    so the third waits on the west port while both banks are full, and it
+    is dropped once the first layer frees its bank. The second layer keeps
+    the template and table of the first."""
+    first = standard_layer(rng, lanes, 4, 4, 1, False, 0.6, 12, kernel3=False)
+    second = standard_layer(rng, lanes, 4, 4, 1, False, 0.6, 12, kernel3=False)
+    second.frames.append(random_pixels(rng, 15, 0.6))
+    second.shared_loads = True
+    return [first, second]
+
+
 CASES = [
-    ("sustained",    case_sustained),
-    ("small",        case_small),
-    ("r2_skew",      case_r2_skew),
-    ("r3_counts",    case_r3_counts),
-    ("r5_dense1x1",  case_r5_dense1x1),
-    ("r9_zero",      case_r9_zero),
-    ("sat",          case_sat),
-    ("two_layers",   case_two_layers),
-    ("bad_frame",    case_bad_frame),
-    ("recovery",     case_recovery),
-    ("stall",        case_stall),
-    ("stall_rows",   case_stall_rows),
-    ("limits",       case_limits),
-    ("quick_groups", case_quick_groups),
-    ("word_order",   case_word_order),
+    ("sustained",      case_sustained),
+    ("small",          case_small),
+    ("r2_skew",        case_r2_skew),
+    ("r3_counts",      case_r3_counts),
+    ("r5_dense1x1",    case_r5_dense1x1),
+    ("r9_zero",        case_r9_zero),
+    ("sat",            case_sat),
+    ("two_layers",     case_two_layers),
+    ("bad_frame",      case_bad_frame),
+    ("recovery",       case_recovery),
+    ("stall",          case_stall),
+    ("stall_rows",     case_stall_rows),
+    ("limits",         case_limits),
+    ("quick_groups",   case_quick_groups),
+    ("word_order",     case_word_order),
+    ("banks_full",     case_banks_full),
 ]
 
 
@@ -411,12 +429,12 @@ def main():
         rng = random.Random(seed)
         result = build(name, builder(rng, lanes), lanes, seed, args.out)
         macs = sum(run.macs for run in result.layers)
-        print(f"{name:12s} lines {len(result.lines_base):5d}  macs {macs:7d}  "
+        print(f"{name:14s} lines {len(result.lines_base):5d}  macs {macs:7d}  "
               f"drops {result.drops}")
         if args.estimate:
             for index, run in enumerate(result.layers):
                 estimate = model.estimate_cycles(run, lanes)
-                print(f"{'':12s} layer {index + 1} estimate: cycles {estimate.cycles:6d}  "
+                print(f"{'':14s} layer {index + 1} estimate: cycles {estimate.cycles:6d}  "
                       f"lane busy {100 * estimate.busy:5.1f}%  "
                       f"starved {estimate.starved:6d}  row last {estimate.row_last}")
 

@@ -633,6 +633,15 @@ def test_two_layer_case_config():
     assert model.Settings.from_register(config[6]).tlen == 3
 
 
+def test_banks_full_case_has_two_full_frames_and_a_short_one():
+    config, registers, west, load = model.read_case(CASES / "banks_full")
+    frames = model.split_frames(west)
+    assert [len(frame) for frame in frames] == [16, 16, 15]
+    assert registers[0] == registers[1]
+    assert sum(dest == model.DEST_TEMPLATE for dest, *_ in load) == 2
+    assert model.read_hex(CASES / "banks_full" / "regs.hex")[9] == 1
+
+
 # ----------------------------------------------------------------------
 # Selector bound and cycle estimate
 # ----------------------------------------------------------------------

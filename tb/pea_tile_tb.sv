@@ -655,7 +655,8 @@ module pea_tile_tb;
   // edge for each refused east transfer. A refusal delays the beats
   // accepted in the next few cycles as well, because the skid buffers
   // drain only as the west port is held, so refusals from edge n - 5 on
-  // are counted.
+  // are counted. The oldest beat is reported as soon as it is overdue,
+  // because a beat held inside the tile may never leave.
 
   typedef struct packed {
     logic [129:0] expected;
@@ -673,6 +674,7 @@ module pea_tile_tb;
   longint       pass_lost_total     = 0;
   bit           pass_waiting        = 1'b0;
   logic [129:0] pass_waiting_beat   = '0;
+  bit           pass_overdue        = 1'b0;
 
   logic [147:0] result_queue [$];
   longint       result_checked      = 0;
@@ -706,6 +708,7 @@ module pea_tile_tb;
       pass_queue.delete();
       pass_presented  = 1'b0;
       pass_waiting    = 1'b0;
+      pass_overdue    = 1'b0;
       result_waiting  = 1'b0;
     end else if (core_reset_seen) begin
 
@@ -732,7 +735,8 @@ module pea_tile_tb;
         end
         if (east_pass_tready) begin
           if (pass_queue.size() > 0) begin
-            entry = pass_queue.pop_front();
+            entry        = pass_queue.pop_front();
+            pass_overdue = 1'b0;
             if (east_beat !== entry.expected) begin
               report_error($sformatf("east_pass beat %0d is 0x%033h, expected 0x%033h", pass_forwarded, {2'b0, east_beat}, {2'b0, entry.expected}));
             end
@@ -744,6 +748,14 @@ module pea_tile_tb;
           refusal_total++;
           pass_waiting      = 1'b1;
           pass_waiting_beat = east_beat;
+        end
+      end else if (pass_queue.size() > 0 && !pass_overdue) begin
+        entry   = pass_queue[0];
+        allowed = 2 + refusal_total - entry.refusal_base;
+        if (edge_count - 1 - entry.accept_edge >= allowed) begin
+          pass_overdue = 1'b1;
+          report_error($sformatf("pass-through latency: beat accepted at edge %0d not valid after edge %0d, allowed %0d, east_pass_tvalid %b west_tready %b",
+                                 entry.accept_edge, edge_count - 1, entry.accept_edge + allowed, east_pass_tvalid, west_tready));
         end
       end
 
@@ -875,9 +887,19 @@ module pea_tile_tb;
 
   // Index of the beat that ends the first frame
   function automatic int first_frame_end();
+    return frame_end(0);
+  endfunction
+
+  // Index of the beat that ends frame number `frame`, counted from 0
+  function automatic int frame_end(int frame);
+    int seen;
+    seen = 0;
     for (int index = 0; index < west_count; index++) begin
       if (case_west[index][128]) begin
-        return index;
+        if (seen == frame) begin
+          return index;
+        end
+        seen++;
       end
     end
     return west_count - 1;
@@ -1542,6 +1564,98 @@ module pea_tile_tb;
     axil_write(ADDRESS_CTRL, CLEAR);
     expect_register(ADDRESS_DROPS, 32'd0, 32'h0000_FFFF, "DROPS after CLEAR");
     run_case(name);
+    test_banks_full("banks_full");
+  endtask
+
+  // Two frames fill both banks and a third follows them with no gap,
+  // before any COMMIT. After the edge that takes the beat filling the
+  // second bank, west_tready must stay low until the first layer frees its
+  // bank, so exactly two frames are taken while both banks are full. The
+  // first round keeps east_pass_tready high. The later rounds refuse one
+  // east cycle in ten and hold the east port off for eight cycles from one
+  // of the last eight beats of the second frame, so that those beats wait
+  // in the pass-through while the bank fills. The third frame is one beat
+  // short and is dropped once it is stored.
+  localparam int BANKS_FULL_WAIT   = 200;
+  localparam int BANKS_FULL_HOLD   = 8;
+  localparam int BANKS_FULL_ROUNDS = 8;
+
+  task automatic test_banks_full(input string name);
+    int saved_stall;
+    saved_stall = pass_stall_percent;
+
+    pass_stall_percent = 0;
+    run_banks_full(name, -1);
+
+    pass_stall_percent = 10;
+    for (int round = 0; round < BANKS_FULL_ROUNDS; round++) begin
+      run_banks_full(name, round);
+    end
+    pass_stall_percent = saved_stall;
+  endtask
+
+  // The east port is held from the beat `hold_back` beats ahead of the one
+  // that fills the second bank, or not at all when hold_back is negative.
+  task automatic run_banks_full(input string name, input int hold_back);
+    int          full_index;
+    int          hold_beat;
+    longint      full_edge;
+    longint      accepted_before;
+    longint      accepted;
+    logic [31:0] layers_before;
+    bit          open_seen;
+    if (!load_case(name)) begin
+      return;
+    end
+    full_index = frame_end(1);
+    hold_beat  = (hold_back < 0) ? -1 : full_index - hold_back;
+    if (hold_beat >= 0) begin
+      note($sformatf("both banks full: east port held from beat %0d, %0d%% of east cycles refused", hold_beat, pass_stall_percent));
+    end else begin
+      note("both banks full: east port ready");
+    end
+    axil_write(ADDRESS_CTRL, CLEAR);
+    axil_read(ADDRESS_LAYERS, layers_before);
+    axil_write(ADDRESS_LAYER, case_config[0]);
+    accepted_before = pass_accepted;
+    fork
+      send_load(0, load_count - 1, 0);
+      send_west(0, west_count - 1, 0);
+      begin
+        if (hold_beat >= 0) begin
+          do @(west_beat_taken); while (west_taken_index != hold_beat);
+          pass_hold = 1'b1;
+          repeat (BANKS_FULL_HOLD) @(posedge clk);
+          pass_hold = 1'b0;
+        end
+      end
+      begin
+        do @(west_beat_taken); while (west_taken_index != full_index);
+        full_edge = west_taken_edge;
+        open_seen = 1'b0;
+        repeat (BANKS_FULL_WAIT) begin
+          @(negedge clk);
+          if (west_tready && !open_seen) begin
+            open_seen = 1'b1;
+            report_error($sformatf("both banks full: west_tready high in cycle %0d after edge %0d, which took beat %0d into the last free bank (west_tvalid %b)",
+                                   edge_count - full_edge, full_edge, full_index, west_tvalid));
+          end
+        end
+        accepted = pass_accepted - accepted_before;
+        if (accepted != longint'(full_index + 1)) begin
+          report_error($sformatf("both banks full: %0d west beats taken before any bank was freed, expected %0d",
+                                 accepted, full_index + 1));
+        end
+        expect_results(0, expect_count);
+        axil_write(ADDRESS_CTRL, COMMIT);
+        wait_commit_taken();
+        axil_write(ADDRESS_LAYER, case_config[6]);
+        axil_write(ADDRESS_CTRL, COMMIT);
+      end
+    join
+    wait_outputs({"case ", name});
+    check_case_registers();
+    expect_layers(int'(layers_before[15:0]) + 2, {"after case ", name});
   endtask
 
   // --------------------------------------------------------------------

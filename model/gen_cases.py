@@ -391,6 +391,25 @@ def case_banks_full(rng, lanes):
     return [first, second]
 
 
+def case_overlap_width(rng, lanes):
+    """An 8 x 8 layer, then one 4 x 8 wide on the same template and table,
+    committed while the first runs."""
+    first = standard_layer(rng, lanes, 8, 8, 1, False, 0.5, 50)
+    second = standard_layer(rng, lanes, 4, 8, 1, False, 0.5, 50)
+    second.shared_loads = True
+    return [first, second]
+
+
+def case_overlap_kernel(rng, lanes):
+    """An 8 x 8 layer of 3 x 3, then one of 1 x 1 committed while the first
+    runs. The second reads the first two words of the 3 x 3 template, whose
+    taps 0 to 15 are those of a 1 x 1 kernel."""
+    first = standard_layer(rng, lanes, 8, 8, 1, False, 0.5, 50)
+    second = standard_layer(rng, lanes, 8, 8, 1, False, 0.5, 12, kernel3=False)
+    second.shared_loads = True
+    return [first, second]
+
+
 CASES = [
     ("sustained",      case_sustained),
     ("small",          case_small),
@@ -408,6 +427,8 @@ CASES = [
     ("quick_groups",   case_quick_groups),
     ("word_order",     case_word_order),
     ("banks_full",     case_banks_full),
+    ("overlap_width",  case_overlap_width),
+    ("overlap_kernel", case_overlap_kernel),
 ]
 
 

@@ -642,6 +642,16 @@ def test_banks_full_case_has_two_full_frames_and_a_short_one():
     assert model.read_hex(CASES / "banks_full" / "regs.hex")[9] == 1
 
 
+@pytest.mark.parametrize("name, width, kernel3", [("overlap_width", 4, True),
+                                                  ("overlap_kernel", 8, False)])
+def test_overlap_cases_change_width_or_kernel_on_one_load(name, width, kernel3):
+    config, registers, west, load = model.read_case(CASES / name)
+    first, second = (model.Settings.from_register(value) for value in registers)
+    assert (first.width, first.height, first.kernel3) == (8, 8, True)
+    assert (second.width, second.height, second.kernel3) == (width, 8, kernel3)
+    assert [dest for dest, _ in model.load_items(load)].count(model.DEST_TEMPLATE) == 1
+
+
 # ----------------------------------------------------------------------
 # Selector bound and cycle estimate
 # ----------------------------------------------------------------------

@@ -1748,6 +1748,10 @@ module pea_tile_tb;
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("word_order");
     test_geometry_drop("small");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("overlap_width");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("overlap_kernel");
   endtask
 
   // A full bank sampled as 8 x 2 meets a layer committed as 4 x 4 of the
@@ -1886,7 +1890,7 @@ module pea_tile_tb;
       "r5_dense1x1": chosen_case = "r5_dense1x1";
       "r9_zero":     chosen_case = "r9_zero";
       "sat":         chosen_case = "sat";
-      "frames":      chosen_case = "bad_frame, two_layers, word_order, small";
+      "frames":      chosen_case = "bad_frame, two_layers, word_order, small, overlap_width, overlap_kernel";
       "stall":       chosen_case = "stall, stall_rows";
       default:       chosen_case = "small";
     endcase

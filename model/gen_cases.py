@@ -410,6 +410,18 @@ def case_overlap_kernel(rng, lanes):
     return [first, second]
 
 
+def case_template_wait(rng, lanes):
+    """Two 4 x 4 layers of 3 x 3. The second template nulls about half of
+    the taps, so a layer that computes with the wrong template gives other
+    sums, and the second table is its own."""
+    first = standard_layer(rng, lanes, 4, 4, 1, False, 0.7, 90)
+    second = standard_layer(rng, lanes, 4, 4, 1, False, 0.7, 90)
+    taps = model.template_taps(second.template)
+    taps = [model.NULL_TAP if rng.random() < 0.5 else tap for tap in taps]
+    second.template = [model.taps_word(taps[index:index + 8]) for index in range(0, len(taps), 8)]
+    return [first, second]
+
+
 CASES = [
     ("sustained",      case_sustained),
     ("small",          case_small),
@@ -429,6 +441,7 @@ CASES = [
     ("banks_full",     case_banks_full),
     ("overlap_width",  case_overlap_width),
     ("overlap_kernel", case_overlap_kernel),
+    ("template_wait",  case_template_wait),
 ]
 
 

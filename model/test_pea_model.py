@@ -652,6 +652,20 @@ def test_overlap_cases_change_width_or_kernel_on_one_load(name, width, kernel3):
     assert [dest for dest, _ in model.load_items(load)].count(model.DEST_TEMPLATE) == 1
 
 
+def test_template_wait_case_tells_the_two_templates_apart():
+    lanes = model.package_lanes()
+    _, registers, west, load = model.read_case(CASES / "template_wait")
+    result = model.simulate(registers, west, load, lanes)
+    filters = [index for index, beat in enumerate(load) if beat[0] == model.DEST_FILTER]
+    second = next(index for index in range(filters[0], len(load)) if load[index][0] != model.DEST_FILTER)
+    second_filters = next(index for index in range(second, len(load)) if load[index][0] == model.DEST_FILTER)
+    early = load[:filters[0]] + load[second:second_filters] + load[filters[0]:second] + load[second_filters:]
+    wrong = model.simulate(registers, west, early, lanes)
+    positions = model.Settings.from_register(registers[0]).positions
+    assert wrong.lines_base[:positions] != result.lines_base[:positions]
+    assert wrong.lines_base[positions:] == result.lines_base[positions:]
+
+
 # ----------------------------------------------------------------------
 # Selector bound and cycle estimate
 # ----------------------------------------------------------------------

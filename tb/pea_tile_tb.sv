@@ -905,6 +905,21 @@ module pea_tile_tb;
     return west_count - 1;
   endfunction
 
+  // Index of the first template or table beat behind a filter, where the
+  // loads of the second layer begin
+  function automatic int second_layer_load();
+    bit filter_seen;
+    filter_seen = 1'b0;
+    for (int index = 0; index < load_count; index++) begin
+      if (case_load[index][66:65] == 2'd1) begin
+        filter_seen = 1'b1;
+      end else if (filter_seen && case_load[index][66:65] != 2'd3) begin
+        return index;
+      end
+    end
+    return load_count;
+  endfunction
+
   // Settings, commit, then loads and frame side by side. With two layers the
   // second LAYER value is written once the first layer has taken its commit,
   // and before the second frame, whose first beat samples W and H.
@@ -1748,10 +1763,79 @@ module pea_tile_tb;
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("word_order");
     test_geometry_drop("small");
+    test_template_wait("template_wait");
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("overlap_width");
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("overlap_kernel");
+  endtask
+
+  // The first layer is committed with its template, table and filters
+  // loaded, and its frame arrives one beat in four cycles. Four cycles
+  // after the frame begins, the next layer's template and table are
+  // offered. The tile may take them at once or hold them until the first
+  // layer has started, so the test judges only the results of both layers
+  // and the time they take.
+  localparam longint TEMPLATE_WAIT_LIMIT = 20000;
+
+  task automatic test_template_wait(input string name);
+    int          frame_end_index;
+    int          second_load;
+    logic [31:0] layers_before;
+    longint      start_edge;
+    bit          done;
+    if (!load_case(name)) begin
+      return;
+    end
+    frame_end_index = first_frame_end();
+    second_load     = second_layer_load();
+    axil_write(ADDRESS_CTRL, CLEAR);
+    axil_read(ADDRESS_LAYERS, layers_before);
+    expect_results(0, expect_count);
+    axil_write(ADDRESS_LAYER, case_config[0]);
+    axil_write(ADDRESS_CTRL, COMMIT);
+    send_load(0, second_load - 1, 0);
+
+    start_edge = edge_count;
+    done       = 1'b0;
+    fork
+      begin
+        fork
+          begin
+            for (int index = 0; index <= frame_end_index; index++) begin
+              west_tvalid <= 1'b0;
+              repeat (3) wait_clk();
+              offer_west(case_west[index][129:0], case_pass[index][129:0], index);
+            end
+            west_tvalid <= 1'b0;
+          end
+          begin
+            do @(west_beat_taken); while (west_taken_index != 0);
+            repeat (3) wait_clk();
+            send_load(second_load, load_count - 1, 0);
+          end
+          begin
+            wait_commit_taken();
+            note("first layer started");
+            axil_write(ADDRESS_LAYER, case_config[6]);
+            axil_write(ADDRESS_CTRL, COMMIT);
+            send_west(frame_end_index + 1, west_count - 1, 0);
+          end
+        join
+        wait_outputs({"case ", name});
+        done = 1'b1;
+      end
+    join_none
+    while (!done && edge_count - start_edge < TEMPLATE_WAIT_LIMIT) begin
+      @(posedge clk);
+    end
+    if (!done) begin
+      report_error($sformatf("case %s not done within %0d cycles: load beat %0d of %0d taken, west beat %0d of %0d taken, %0d result lines left",
+                             name, TEMPLATE_WAIT_LIMIT, load_taken_index + 1, load_count, west_taken_index + 1, west_count, result_queue.size()));
+      finish_run();
+    end
+    check_case_registers();
+    expect_layers(int'(layers_before[15:0]) + 2, {"after case ", name});
   endtask
 
   // A full bank sampled as 8 x 2 meets a layer committed as 4 x 4 of the
@@ -1890,7 +1974,7 @@ module pea_tile_tb;
       "r5_dense1x1": chosen_case = "r5_dense1x1";
       "r9_zero":     chosen_case = "r9_zero";
       "sat":         chosen_case = "sat";
-      "frames":      chosen_case = "bad_frame, two_layers, word_order, small, overlap_width, overlap_kernel";
+      "frames":      chosen_case = "bad_frame, two_layers, word_order, small, template_wait, overlap_width, overlap_kernel";
       "stall":       chosen_case = "stall, stall_rows";
       default:       chosen_case = "small";
     endcase

@@ -633,6 +633,39 @@ def test_two_layer_case_config():
     assert model.Settings.from_register(config[6]).tlen == 3
 
 
+def test_banks_full_case_has_two_full_frames_and_a_short_one():
+    config, registers, west, load = model.read_case(CASES / "banks_full")
+    frames = model.split_frames(west)
+    assert [len(frame) for frame in frames] == [16, 16, 15]
+    assert registers[0] == registers[1]
+    assert sum(dest == model.DEST_TEMPLATE for dest, *_ in load) == 2
+    assert model.read_hex(CASES / "banks_full" / "regs.hex")[9] == 1
+
+
+@pytest.mark.parametrize("name, width, kernel3", [("overlap_width", 4, True),
+                                                  ("overlap_kernel", 8, False)])
+def test_overlap_cases_change_width_or_kernel_on_one_load(name, width, kernel3):
+    config, registers, west, load = model.read_case(CASES / name)
+    first, second = (model.Settings.from_register(value) for value in registers)
+    assert (first.width, first.height, first.kernel3) == (8, 8, True)
+    assert (second.width, second.height, second.kernel3) == (width, 8, kernel3)
+    assert [dest for dest, _ in model.load_items(load)].count(model.DEST_TEMPLATE) == 1
+
+
+def test_template_wait_case_tells_the_two_templates_apart():
+    lanes = model.package_lanes()
+    _, registers, west, load = model.read_case(CASES / "template_wait")
+    result = model.simulate(registers, west, load, lanes)
+    filters = [index for index, beat in enumerate(load) if beat[0] == model.DEST_FILTER]
+    second = next(index for index in range(filters[0], len(load)) if load[index][0] != model.DEST_FILTER)
+    second_filters = next(index for index in range(second, len(load)) if load[index][0] == model.DEST_FILTER)
+    early = load[:filters[0]] + load[second:second_filters] + load[filters[0]:second] + load[second_filters:]
+    wrong = model.simulate(registers, west, early, lanes)
+    positions = model.Settings.from_register(registers[0]).positions
+    assert wrong.lines_base[:positions] != result.lines_base[:positions]
+    assert wrong.lines_base[positions:] == result.lines_base[positions:]
+
+
 # ----------------------------------------------------------------------
 # Selector bound and cycle estimate
 # ----------------------------------------------------------------------

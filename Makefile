@@ -37,7 +37,8 @@ GRID_tile   := tile
 
 # Settings of the partitions' tree and repair stages that differ by level.
 # LEAF_PULL (um): a clock leaf buffer farther than this outside the box of
-# its registers moves into it (flow/cts.tcl); empty moves none. LEAF_SPLIT
+# its registers, or farther than LEAF_REACH (um) from the farthest of them,
+# moves into it (flow/cts.tcl); empty moves none. LEAF_SPLIT
 # (um): a leaf whose loads span more is cut (flow/clock_leaves.tcl); empty
 # cuts none; the column's fifth build cut 7 leaves at 60 um and its
 # global route then ended at an overflow of 57 after 30 rounds and 42
@@ -50,7 +51,9 @@ GRID_tile   := tile
 # which it also passes sign-off after the hold stage's slew repair
 # (runs/drain_route.rst section 8).
 LEAF_PULL_column   := 30
+LEAF_REACH_column  := 45
 LEAF_PULL_drain    :=
+LEAF_REACH_drain   :=
 LEAF_SPLIT_column  :=
 LEAF_SPLIT_drain   :=
 SLEW_MARGIN_column := 30
@@ -70,7 +73,7 @@ level_env = TOP=pea_$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/pea_$(1) FLOW_DIR
             SDC_FILE=$(SDC_DIR)/pea_$(1).sdc \
             DIE_AREA="$(pea_$(1)_DIE)" CORE_AREA="$(pea_$(1)_CORE)" \
             HARD_BLOCKS="$(HARD_BLOCKS_$(1))" \
-            LEAF_PULL="$(LEAF_PULL_$(1))" LEAF_SPLIT="$(LEAF_SPLIT_$(1))" \
+            LEAF_PULL="$(LEAF_PULL_$(1))" LEAF_REACH="$(LEAF_REACH_$(1))" LEAF_SPLIT="$(LEAF_SPLIT_$(1))" \
             SLEW_MARGIN="$(SLEW_MARGIN_$(1))" \
             HOLD_MARGIN="$(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))"
 

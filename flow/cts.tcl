@@ -60,13 +60,17 @@ set_dont_use {DFF*_SL SDF*_SL ICG*_SL}
 # In the column's fourth route the tree left the leaf buffers of eight
 # gated slot clocks 36 to 47 um outside the box of their nine registers,
 # and those leaves broke the clock slew limit at TT (65.1 ps against 60).
-# The drain's farthest leaf buffer stood 27.4 um outside and passed. A
-# leaf buffer more than LEAF_PULL um outside the box of its loads goes to
-# the middle of that box, and legalization follows below. With LEAF_PULL
-# empty no buffer moves.
-proc pull_in_leaf_buffers {limit} {
+# The drain's farthest leaf buffer stood 27.4 um outside and passed. In
+# the column's eighth build, five gated slot clock leaves of PE row 1 had
+# their buffers at one corner of a box of 14 x 60 um, 74 um from the
+# farthest register, and reached 82.2 ps at TT. A leaf buffer more than
+# LEAF_PULL um outside the box of its loads, or more than LEAF_REACH um
+# from its farthest load, goes to the middle of that box, and
+# legalization follows below. With LEAF_PULL empty no buffer moves.
+proc pull_in_leaf_buffers {limit reach} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $limit]
+  set reach [ord::microns_to_dbu $reach]
   set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -76,9 +80,18 @@ proc pull_in_leaf_buffers {limit} {
     set xs {}
     set ys {}
     set registers 0
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+        continue
+      }
+
+      # Dummy loads of the tree, with no net on their output, stay beside
+      # the buffer and move with it.
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        lappend dummies [$iterm getInst]
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -102,18 +115,22 @@ proc pull_in_leaf_buffers {limit} {
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
     set outside [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-    if {$outside <= $limit} {
+    set farthest [expr {max($x - $x0, $x1 - $x) + max($y - $y0, $y1 - $y)}]
+    if {$outside <= $limit && $farthest <= $reach} {
       continue
     }
     $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-    puts [format "Leaf buffer %s moved %.1f um into its %d registers" \
-      [$inst getName] [ord::dbu_to_microns $outside] $registers]
+    foreach dummy $dummies {
+      $dummy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
+    puts [format "Leaf buffer %s moved into its %d registers, %.1f um outside, %.1f um from the farthest" \
+      [$inst getName] $registers [ord::dbu_to_microns $outside] [ord::dbu_to_microns $farthest]]
     incr moved
   }
   puts "Leaf buffers moved: $moved"
 }
 if {$::env(LEAF_PULL) ne ""} {
-  pull_in_leaf_buffers $::env(LEAF_PULL)
+  pull_in_leaf_buffers $::env(LEAF_PULL) $::env(LEAF_REACH)
 }
 
 # ======================================================================

@@ -833,6 +833,80 @@ or below M6. Run without ``--database``, the script judges the placed
 database, as ``make signoff`` called it until now; it passes there too
 (0 SLVT cells of 65,930, chains not yet stitched).
 
+11.9 Eighth Build: Template Bus on the South Edge
+-------------------------------------------------
+
+The tile's north channel had no room for the template broadcast beside
+the row and weight buses (runs/tile_route.rst section 11.8), so the 67
+``tpl_*`` pins moved to the column's south edge (``flow/pins_column.tcl``,
+commit ``5979f6e``). The column was built again from its synthesis on a
+new machine (``make column-views THREADS=10``, then ``make column-final``
+for the GDS), with the flow of that commit. Synthesis gave 67,209 cells
+(67,126 before) from the same RTL. ``place_pins`` put the template pins
+at x = 40.4 to 50.8 um of the south edge, among the 44 result pins
+(41.8 to 51.1 um), so the south edge holds 116 pins and the north edge
+275.
+
+The hold stage read setup +5.4 ps at SS and hold +13.4 ps at FF. The
+detailed route ended with no violation and no antenna violation after
+eight passes (1 h 59 min on ten threads, peak 27.1 GB):
+
+=====  ===============
+Pass   Violations left
+=====  ===============
+0      25,956
+1      3,857
+2      2,849
+3      105
+4      6
+5 - 7  5, 4, 4
+8      0
+=====  ===============
+
+The final database reads setup +3.7 ps at SS and hold +10.8 ps at FF
+(``reports/final_slack.rpt``). The sign-off run (``signoff run
+signoff/pea_column.toml --out build/signoff/pea_column -j 6 --record``,
+31 min) passed 26 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 1006 s
+           fail slew/func/TT: 82.182 ps (at most 60), _125103_/CLK; 43 of 15649 pins over
+   SIGNOFF FAIL pea_column (not signed off): 26 passed; failed: clocks
+
+Setup +3.7 ps at SS, hold +10.8 ps at FF, port skew 20.9 ps at SS (0 of
+387 port registers over 44.4 ps), drop 0.245% on VSS and 0.219% on VDD,
+DRC and LVS passed. The 43 pins lie on five leaves of the gated slot
+clocks of PE row 1 (``g_window[0]`` to ``[3]``), 8 to 10 registers each.
+Read with OpenSTA at TT on the final database, each leaf buffer
+(``BUFx12``) drives its net at 13 to 20 ps, from the south east corner of
+a box of about 14 x 60 um, so the farthest register is about 74 um away
+along the wire and sees 62 to 82 ps. The leaf buffers stand inside their
+boxes, so the pull of ``LEAF_PULL`` (30 um outside) did not move them.
+
+The tree stage of commit ``8b14c1c`` also moves a leaf buffer that
+stands more than ``LEAF_REACH`` um (45 um for the column) from its
+farthest register to the middle of its registers' box
+(``pull_in_leaf_buffers`` in ``flow/cts.tcl``). Each of these leaves also
+carries a dummy load of the tree beside its buffer, and the rule had
+passed over every net with a load that is not a register, so dummy loads
+now stay out of the box and move with the buffer. In the middle of such
+a box the farthest register is about 37 um away. On this build's scan
+database the tree stage moved 11 leaf buffers, the ten of PE row 1 among
+them (65.9 to 77.8 um from their farthest registers). That build
+(``make -o build/pea_column/stitched.odb column-views THREADS=10``, in a
+separate build folder) was running when this record was written, and it
+has no results here.
+
+The scan shift simulation of this build's final netlist
+(``scripts/scan_shift/scan_shift.py column``) returned the pattern
+through both chains (7,825 and 7,824 stages), and the target check on
+its final database (``scripts/check_targets.py --level pea_column
+--database final.odb``) met every target: 275 north and 116 south pins,
+2 chains holding 15,649 flops, 130 of 71,652 cells SLVT (0.2%). The
+mutant check left three survivors (19 and 26 in ``pea_lane.sv``, 25 in
+``pea_psum_arbiter.sv``) that were not traced.
+
 12 Not Checked
 ==============
 

@@ -295,3 +295,53 @@ eco-slack``, on a copy of this final database) reads 99.3 ps at the
 quotient stage of lane 2 against the 120 ps kept for the ECO (95.5 ps on
 the third run) and 275.0 ps at the result stage against 160 ps; the rest
 of the trial was not run again.
+
+10 Rebuild on a New Machine
+===========================
+
+The drain was built again from its synthesis on a new machine, from the
+same RTL and with the flow of commit ``5979f6e``, which changes nothing
+that the drain runs (``make drain-views THREADS=4``, then ``make
+drain-final`` for the GDS). The hold stage read setup +5.9 ps at SS and
+hold +4.9 ps at FF. The detailed route ended with no violation after six
+passes (7,442, 1,172, 805, 43, 5 and 5 violations after passes 0 to 5,
+40 min, 12.0 GB). The repair stage again added 5 slew buffers and 14 hold
+buffers, and its incremental route ended with no violation. The final
+database reads setup +9.4 ps at SS and hold +10.0 ps at FF.
+
+The first sign-off run stopped its DRC and LVS checks because the GDS
+had not been streamed (``make drain-views`` does not make it). After
+``make drain-final``, the second run (``signoff run
+signoff/pea_drain.toml --out build/signoff/pea_drain -j 3 --record``,
+31 min) passed every check in both modes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 504 s
+   PASS  clocks       10 of 10 items passed, 1318 s
+   PASS  ir           2 of 2 items passed, 1504 s
+   PASS  drc          3 of 3 items passed, 1751 s
+   PASS  mutants      2 of 2 items passed, 1822 s
+   SIGNOFF PASS pea_drain: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures against section 9:
+
+=====================================  ==============  ==============
+Figure                                 Section 9       This build
+=====================================  ==============  ==============
+Setup at SS (ps)                       +11.8           +10.0
+Hold at FF (ps)                        +10.1           +10.0
+Drop, VSS / VDD (%)                    0.210 / 0.213   0.210 / 0.213
+Port skew at SS (ps)                   12.5            12.6
+Worst register clock pin at TT (ps)    43.3            43.3
+Cells (um2)                            4,953           4,953
+Power (mW)                             36.2            36.2
+=====================================  ==============  ==============
+
+The scan shift simulation returned the pattern through both chains
+(2,101 stages each), and the target check on the final database met
+every target (6 of 38,838 cells SLVT). The slack step of the rounding
+trial (``make eco-slack``) reads 95.8 ps at the quotient stage of lane 2
+against the 120 ps kept for the ECO, and 275.3 ps at the result stage
+against 160 ps. The mutant check left four survivors (0, 14, 98 and 100)
+that were not traced. The layout picture was not drawn again.

@@ -1,18 +1,18 @@
 name,figure,value
 pea_column,bench_cycles,4496
 pea_column,bench_lane_busy_pct,63.1
-pea_column,cell_area_um2,11212.4
+pea_column,cell_area_um2,11188.2
 pea_column,core_area_um2,21864.9
 pea_column,die_area_um2,22490.1
 pea_column,excepted_endpoints,0
 pea_column,exceptions,2
-pea_column,hold_slack_ns,0.010066
+pea_column,hold_slack_ns,0.010777
 pea_column,period_ns,0.8888
-pea_column,power_mw,70.3054
-pea_column,setup_slack_ns,0.01156
+pea_column,power_mw,70.2989
+pea_column,setup_slack_ns,0.003683
 pea_column,synth_cells,67209
 pea_column,timed_endpoints,63972
-pea_column,wire_length_um,466081
+pea_column,wire_length_um,451262
 pea_drain,bench_cycles,4496
 pea_drain,bench_lane_busy_pct,63.1
 pea_drain,cell_area_um2,4953.25
@@ -20,10 +20,10 @@ pea_drain,core_area_um2,15045.6
 pea_drain,die_area_um2,15612
 pea_drain,excepted_endpoints,0
 pea_drain,exceptions,2
-pea_drain,hold_slack_ns,0.01014
+pea_drain,hold_slack_ns,0.00997
 pea_drain,period_ns,0.8888
-pea_drain,power_mw,36.2162
-pea_drain,setup_slack_ns,0.011811
+pea_drain,power_mw,36.2157
+pea_drain,setup_slack_ns,0.010027
 pea_drain,synth_cells,37436
 pea_drain,timed_endpoints,17852
-pea_drain,wire_length_um,190472
+pea_drain,wire_length_um,190491

@@ -553,6 +553,7 @@ module pea_tile_tb;
 
   logic [31:0]  driver_random       = 32'h2545_F491;
   logic [129:0] west_offer_expected = '0;
+  int           west_offer_index    = -1;
   int           west_taken_index    = -1;
   longint       west_taken_edge     = 0;
   int           load_taken_index    = -1;
@@ -567,6 +568,7 @@ module pea_tile_tb;
 
   task automatic offer_west(input logic [129:0] beat, input logic [129:0] expected, input int index);
     west_tvalid         <= 1'b1;
+    west_offer_index    <= index;
     west_tdata          <= beat[127:0];
     west_tlast          <= beat[128];
     west_tuser          <= beat[129];
@@ -593,6 +595,26 @@ module pea_tile_tb;
     end
     west_tvalid <= 1'b0;
   endtask
+
+  // Idle west pins
+  // AXI4-Stream leaves TDATA, TLAST and TUSER free while TVALID is low, so
+  // they take a new random value in every idle cycle. A test that needs the
+  // last beat held on the pins sets west_idle_hold.
+  logic [31:0] west_idle_random = 32'h5BE0_CD19;
+  bit          west_idle_hold   = 1'b0;
+
+  always @(posedge clk) begin
+    #(period_ns * 0.2 * 1ns);
+    if (!west_tvalid && !west_idle_hold) begin
+      for (int word = 0; word < 4; word++) begin
+        west_idle_random = next_random(west_idle_random);
+        west_tdata[32 * word +: 32] = west_idle_random;
+      end
+      west_idle_random = next_random(west_idle_random);
+      west_tlast = west_idle_random[0];
+      west_tuser = west_idle_random[1];
+    end
+  end
 
   task automatic offer_load(input logic [67:0] beat, input int index);
     load_tvalid <= 1'b1;
@@ -1582,15 +1604,20 @@ module pea_tile_tb;
     test_banks_full("banks_full");
   endtask
 
-  // Two frames fill both banks and a third follows them with no gap,
-  // before any COMMIT. After the edge that takes the beat filling the
-  // second bank, west_tready must stay low until the first layer frees its
-  // bank, so exactly two frames are taken while both banks are full. The
-  // first round keeps east_pass_tready high. The later rounds refuse one
-  // east cycle in ten and hold the east port off for eight cycles from one
-  // of the last eight beats of the second frame, so that those beats wait
-  // in the pass-through while the bank fills. The third frame is one beat
-  // short and is dropped once it is stored.
+  // Two frames fill both banks and a third follows them, before any
+  // COMMIT. After the edge that takes the beat filling the second bank,
+  // west_tready must stay low until the first layer frees its bank, so
+  // exactly two frames are taken while both banks are full. The beat that
+  // fills the second bank comes after one idle cycle, so that it can enter
+  // an empty west stage, and the third frame follows it with no gap. The first
+  // round keeps east_pass_tready high, so the pass-through never holds a
+  // beat back and west_tready must be high in every cycle until the second
+  // bank is filled. That round also leaves the first frame's last beat on
+  // the pins for two idle cycles. The later rounds refuse one east cycle in
+  // ten and hold the east port off for eight cycles from one of the last
+  // eight beats of the second frame, so that those beats wait in the
+  // pass-through while the bank fills. The third frame is one beat short
+  // and is dropped once it is stored.
   localparam int BANKS_FULL_WAIT   = 200;
   localparam int BANKS_FULL_HOLD   = 8;
   localparam int BANKS_FULL_ROUNDS = 8;
@@ -1635,7 +1662,23 @@ module pea_tile_tb;
     accepted_before = pass_accepted;
     fork
       send_load(0, load_count - 1, 0);
-      send_west(0, west_count - 1, 0);
+      begin
+        if (hold_beat < 0) begin
+          west_idle_hold = 1'b1;
+          send_west(0, frame_end(0), 0);
+          repeat (2) wait_clk();
+          west_idle_hold = 1'b0;
+          send_west(frame_end(0) + 1, full_index - 1, 0, 1'b1);
+        end else begin
+          send_west(0, full_index - 1, 0);
+        end
+        send_west(full_index, west_count - 1, 0);
+      end
+      begin
+        if (hold_beat < 0) begin
+          check_west_open(full_index);
+        end
+      end
       begin
         if (hold_beat >= 0) begin
           do @(west_beat_taken); while (west_taken_index != hold_beat);
@@ -1671,6 +1714,26 @@ module pea_tile_tb;
     wait_outputs({"case ", name});
     check_case_registers();
     expect_layers(int'(layers_before[15:0]) + 2, {"after case ", name});
+  endtask
+
+  // A bank is free and the east port is ready until the beat `last_index`
+  // is taken, so every cycle up to that one must offer west_tready.
+  task automatic check_west_open(input int last_index);
+    int closed;
+    closed = 0;
+    do begin
+      @(negedge clk);
+      if (!west_tready) begin
+        closed++;
+        if (closed == 1) begin
+          report_error($sformatf("west_tready low with a bank free and east_pass_tready high, last beat offered %0d (west_tvalid %b west_tlast %b west_tuser %b)",
+                                 west_offer_index, west_tvalid, west_tlast, west_tuser));
+        end
+      end
+    end while (!(west_tvalid && west_tready && west_offer_index == last_index));
+    if (closed > 1) begin
+      report_error($sformatf("west_tready low in %0d cycles with a bank free and east_pass_tready high", closed));
+    end
   endtask
 
   // --------------------------------------------------------------------
@@ -1962,9 +2025,10 @@ module pea_tile_tb;
     if ($value$plusargs("max_cycles=%d", limit)) begin
       cycle_limit = limit;
     end
-    driver_random = driver_random ^ 32'(seed * 32'h9E37_79B9);
-    pass_random   = pass_random ^ 32'(seed * 32'h85EB_CA6B);
-    result_random = result_random ^ 32'(seed * 32'hC2B2_AE35);
+    driver_random    = driver_random ^ 32'(seed * 32'h9E37_79B9);
+    west_idle_random = west_idle_random ^ 32'(seed * 32'h27D4_EB2F);
+    pass_random      = pass_random ^ 32'(seed * 32'h85EB_CA6B);
+    result_random    = result_random ^ 32'(seed * 32'hC2B2_AE35);
 
     case (test_name)
       "workload":    chosen_case = "sustained";

@@ -6,26 +6,35 @@ Mutant Survivors of the Tile
 ===========
 
 The mutant check of the tile's first full sign-off run (run 10) passed both
-bars but left five mutants that no run of the bench caught. They are listed
-below as the check reports them.
+bars but left five mutants that no run of the bench caught. The skid buffer
+then gained the outputs that tell the front end which beat the west input
+stage will hold in the next cycle (specification, section 4.1), and the
+draw moved with it. The check now numbers the ``ROWLAST`` mutant 29, finds
+mutant 92 at line 158, and reported one more survivor, mutant 28, in the
+new logic. The survivors are listed below with their present numbers and
+places, as the check reports them.
 
 ======  =======  ===========================  ==========================================================
 Number  Draw     Place                        Change
 ======  =======  ===========================  ==========================================================
 4       all      ``pea_clock_gate.sv:13``     clock inverted at the gate of ring slot 0, pixel 1, beat 0
                                               in PE row 0 of column 3
-28      all      ``pea_perf.sv:222``          ``window_1`` stuck at 1 in the update of ``ROWLAST``
-92      control  ``pea_front_end.sv:139``     ``~beat_count[8]`` stuck at 1 in the bank write enable
+28      all      ``pea_skid.sv:93``           ``advance`` stuck at 0 as the select of ``next_valid`` in
+                                              the west input stage
+29      all      ``pea_perf.sv:222``          ``window_1`` stuck at 1 in the update of ``ROWLAST``
+92      control  ``pea_front_end.sv:158``     ``~beat_count[8]`` stuck at 1 in the bank write enable
 99      control  ``pea_perf.sv:81``           ``layer_start`` stuck at 1 in the update of ``opening``
 102     control  ``pea_pixel_buffer.sv:175``  ``take && head_first`` stuck at 0 in the update of
                                               ``fill_y``, PE row 1 of column 1
 ======  =======  ===========================  ==========================================================
 
 Each survivor was traced from its change to the ports and registers of the
-tile. None of the five changes anything that the tile's bench can observe,
-so all five stay listed as survivors. The reasons are given below, one
-mutant a section. The trace of mutant 4 found a related fault that the bench
-did miss, and a case for it was added (section 2).
+tile. Mutants 4, 29, 92, 99 and 102 change nothing that the tile's bench
+can observe, so they stay listed as survivors. The reasons are given below,
+one mutant a section. The trace of mutant 4 found a related fault that the
+bench did miss, and a case for it was added (section 2). Mutant 28 changes
+``west_tready``, and a better test of ``test=passthrough`` now catches it
+(section 7).
 
 2 Clock Gate of a Ring Register (4)
 ===================================
@@ -59,7 +68,7 @@ beat were clocked on the falling edge in every PE, ``test=frames`` failed on
 ``PERF_MACS``, while the other eleven runs passed. Mutant 4 passes the case,
 as the reasoning above predicts.
 
-3 Row Last Cycle Outside the Window (28)
+3 Row Last Cycle Outside the Window (29)
 ========================================
 
 ``ROWLAST0`` to ``ROWLAST3`` take ``PERF_CYCLES`` in every cycle in which
@@ -115,7 +124,139 @@ scratch copy of the RTL with the same change in every PE of the column
 failed ``tests/unit/run.sh tb_pea_column`` with 20 wrong positions, and the
 design passed it.
 
-7 Runs
+7 Next Beat of the West Stage (28)
+==================================
+
+The west input stage tells the front end which beat its output will hold
+in the next cycle (``next_valid`` and ``next_data`` of ``pea_skid``), and
+the front end sets the west ready flop from the banks as they will be once
+that beat is stored (specification, section 4.1). The mutant gives the
+present ``head_valid`` as ``next_valid`` in every cycle. The two differ
+only in a cycle in which the head moves on and the stage holds no second
+beat, which happens in two ways:
+
+- A beat is taken into the empty stage. The mutant reports no beat for the
+  next cycle. If that beat carries ``west_tlast`` and fills the last free
+  bank, ``west_tready`` stays high in the cycle after the edge that took
+  it, where it must be low. A beat taken in that cycle finds no free bank
+  and waits in the west stage until a bank is freed, so its pass-through
+  latency and the count of beats taken while both banks are full go wrong.
+- The head beat leaves and no beat is taken behind it. The mutant reports
+  the pins as a beat. If they show ``west_tlast``, and the beat that left
+  was a last beat or a last beat would now complete the frame, the ready
+  flop looks at the wrong bank. ``west_tready`` then falls for one cycle
+  although a bank is free, and the next beat is taken one cycle later.
+  After a core reset both banks are free, so the pins' ``west_tuser``
+  changes nothing while the front end skips beats.
+
+Neither case reached a check. The rounds of ``banks_full`` sent their beats
+back to back, so the beat that fills the second bank always met a stage
+that was passing beats every cycle, where both designs agree. In the other
+runs the beat that fills the last free bank is the last beat sent, so the
+extra cycle of ``west_tready`` met ``west_tvalid`` low. The fall of
+``west_tready`` after a frame's last beat happened in many runs, because
+the bench held the last beat on the pins while idle, but it only delays
+the next beat, the latency check counts from acceptance, and no check
+asked that ``west_tready`` be high.
+
+The bench was improved inside ``test=passthrough`` with no new case file:
+
+- In every round of ``banks_full`` the beat that fills the second bank now
+  follows one idle cycle, so it can enter an empty stage. The third frame
+  follows it with no gap, as before.
+- In the round with ``east_pass_tready`` high throughout, the pass-through
+  never holds a beat back, so ``west_tready`` must be high in every cycle
+  until the beat that fills the second bank is taken. That round also
+  leaves the first frame's last beat on the pins for two idle cycles.
+- In every run the west pins take random ``west_tdata``, ``west_tlast`` and
+  ``west_tuser`` in every cycle in which ``west_tvalid`` is low, which
+  AXI4-Stream allows.
+
+The mutation was tried on the check's own mutated netlist of the
+unchanged RTL (``+signoff_mutant=28``) and on a scratch copy of the RTL with
+the select set to ``1'b0`` by hand, both built with the new bench outside
+the repository. The results are below.
+
+=================================================  ===========================================
+Run                                                Result
+=================================================  ===========================================
+``test=passthrough``, check's netlist, mutant 28   BENCH FAIL, 26 errors
+``test=passthrough``, check's netlist, no mutant   BENCH PASS
+``test=passthrough``, scratch RTL with the mutant  the first three errors below, then a stop on
+                                                   the front end's assertion that a taken beat
+                                                   finds a bank
+All twelve runs, unmutated RTL with assertions     BENCH PASS
+=================================================  ===========================================
+
+The mutant check's own run of mutant 28 began with these errors::
+
+    ERROR edge 4253: west_tready low with a bank free and east_pass_tready high, last beat offered 15 (west_tvalid 0 west_tlast 1 west_tuser 0)
+    ERROR edge 4271: west_tready low in 2 cycles with a bank free and east_pass_tready high
+    ERROR edge 4272: both banks full: west_tready high in cycle 1 after edge 4271, which took beat 31 into the last free bank (west_tvalid 1)
+    ERROR edge 4275: pass-through latency: beat accepted at edge 4272 not valid after edge 4274, allowed 4274, east_pass_tvalid 0 west_tready 0
+    ERROR edge 4471: both banks full: 33 west beats taken before any bank was freed, expected 32
+
+The first error is the fall after the first frame's last beat, and the
+second counts one more fall ahead of beat 31. The third and the ones after
+it come from beat 31 entering the empty stage, and they repeat in every
+later round.
+
+The sign-off checks were then run from the project's root::
+
+    signoff run --only lock,design,bench signoff/pea_tile.toml --out build/signoff-bench -j 2
+    signoff run --only lock,design,bench,coverage,mutants signoff/pea_tile.toml --out build/signoff -j 2
+
+Both ended in SIGNOFF PARTIAL with every check that they ran passed. The
+second printed these lines::
+
+    PASS  bench        16 of 16 items passed, 492 s
+    PASS  coverage     3 of 3 items passed, 500 s
+    PASS  mutants      2 of 2 items passed, 1635 s
+    all 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+    control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Mutant 28 is caught by ``test=passthrough``, and the survivors are 4, 29,
+92, 99 and 102, as before. The figures of the check before and after the
+change are below. The run before is the check on the same RTL with the
+earlier bench, in which the proofs of the survivors stopped when Yosys ran
+out of memory.
+
+=================  ===========  ===========
+Figure             Before       After
+=================  ===========  ===========
+All, caught        27 of 30     28 of 30
+Control, caught    17 of 20     17 of 20
+Survivors          6            5
+Lines covered      99.642 %     99.642 %
+Branches covered   99.416 %     99.416 %
+=================  ===========  ===========
+
+The added idle cycles make ``test=passthrough`` two cycles longer, and the
+other runs keep their cycle counts, as the table below shows. The wall
+time of the runs could not be compared closely, because the machine was
+shared with layout runs. The twelve runs took 7.5 s and 10.0 s of CPU time
+in two repetitions with the earlier bench and 8.9 s and 9.2 s with the new
+one, run in turn on one build of the RTL. The bench check took 337 s before
+and 129 s and 492 s after, most of it in the build.
+
+==================  ==============  ==============
+Run                 Edges before    Edges after
+==================  ==============  ==============
+``workload``        5,527           5,527
+``smoke``           2,435           2,435
+``reset_core``      3,987           3,987
+``reset_axil``      6,797           6,797
+``passthrough``     12,225          12,227
+``r2_skew``         2,025           2,025
+``r3_counts``       1,459           1,459
+``r5_dense1x1``     5,085           5,085
+``r9_zero``         2,117           2,117
+``sat``             2,911           2,911
+``frames``          12,085          12,085
+``stall``           39,203          39,203
+==================  ==============  ==============
+
+8 Runs
 ======
 
 A build of the bench, as it was before the new case, on run 10's mutated
@@ -129,7 +270,7 @@ counts are below.
 Mutant   Condition counted                                            Cycles
 =======  ===========================================================  ======
 4        a tap reads the mutated register in the cycle it is written  0
-28       a PE row issues outside the window with ``PERF_CYCLES`` > 0  0
+29       a PE row issues outside the window with ``PERF_CYCLES`` > 0  0
 92       a beat past the 256th of a frame is taken                    776
 99       a template word is sent while the window is closed and no    0
          first word is awaited
@@ -142,7 +283,7 @@ the changed state reaches no port or register. The same count for beat 0 of
 the top pixel of ring slot 0 in PE row 0 of column 3 is 44, all in
 ``word_order``.
 
-8 Sign-off
+9 Sign-off
 ==========
 
 ``signoff run signoff/pea_tile.toml --only lock,design,bench,mutants`` was
@@ -163,11 +304,15 @@ The last run printed these lines::
     all 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
     control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-9 Not Checked
-=============
+10 Not Checked
+==============
 
 The reasoning above was not proved. The check's own proofs of these five
 mutants stopped at their time limit without a result. The scratch benches,
 the scratch RTL copies and the mutated build are not part of the
 repository. Coverage and gate-level simulation were not run with the new
 case.
+
+The bench change of mutant 28 was run with seed 1 alone, as the check runs
+it, and gate-level simulation was not run with it. The second fall of
+``west_tready`` in the mutated run was counted but not traced to its pins.

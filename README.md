@@ -143,7 +143,9 @@ stale, which were removed. Its
   port or register of the tile, for the reasons in
   [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed.
   Tracing them found a ring refill that no case exercised, which the
-  `word_order` case of `test=frames` now covers.
+  `word_order` case of `test=frames` now covers. A sixth, in the west
+  stage's next-beat logic, moved `west_tready` by a cycle and is now
+  caught by the `banks_full` rounds of `test=passthrough`.
 - Run 12 of the tile ([runs/tile_route.rst](runs/tile_route.rst),
   section 11) gives every column its own copy of the north channel
   registers, so that the row broadcast reaches columns 2 and 3 from a

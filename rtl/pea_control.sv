@@ -39,6 +39,7 @@ module pea_control
   output logic                 group_go,
   input  logic                 group_done,
   output logic                 layer_done,
+  output logic                 columns_done,
 
   // Drain descriptors
   input  logic                 desc_credit,
@@ -83,7 +84,6 @@ module pea_control
   logic [COLUMNS-1:0] loaded;
   logic               shadow_relu;
   logic [1:0]         full_history;
-  logic               columns_done;
 
   // ==================================================================
   // Layer start

@@ -13,10 +13,9 @@ module pea_perf
   input  logic                           layer_start,
   input  logic                           word_sent,
   input  logic                           layer_done,
-  input  logic                           credits_full,
+  input  logic                           columns_done,
 
   // Column and drain reports
-  input  logic [COLUMNS-1:0]             idle,
   input  logic [COLUMNS*ROW_LANES-1:0]   issue,
   input  logic [COLUMNS*ROW_LANES-1:0]   starve,
   input  logic                           offer,
@@ -38,8 +37,6 @@ module pea_perf
   logic                  opening;
   logic                  closing;
   logic                  words_left;
-  logic [1:0]            full_history;
-  logic                  drained;
   logic [COUNT_BITS-1:0] issue_count [COLUMNS];
   logic [COUNT_BITS-1:0] starve_count [COLUMNS];
   logic [COUNT_BITS-1:0] issue_count_next [COLUMNS];
@@ -58,19 +55,6 @@ module pea_perf
   // ==================================================================
   // Window
   // ==================================================================
-
-  // Credits return as words enter the PE windows, so the columns' idle
-  // reports are trusted only once every credit has been back for two
-  // cycles.
-  assign drained = credits_full & (&full_history);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_history <= '0;
-    end else begin
-      full_history <= {full_history[0], credits_full};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +76,7 @@ module pea_perf
         words_left <= 1'b0;
         closing    <= 1'b1;
       end
-      if (closing & window & drained & (&idle)) begin
+      if (closing & window & columns_done) begin
         window  <= 1'b0;
         closing <= 1'b0;
       end

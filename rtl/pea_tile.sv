@@ -158,6 +158,7 @@ module pea_tile
   logic                         layer_hold;
   logic                         layer_busy;
   logic                         credits_full;
+  logic                         columns_done;
   logic                         grp_start;
   logic [COLUMNS-1:0]           grp_loaded;
   logic                         group_go;
@@ -520,6 +521,7 @@ module pea_tile
     .group_go         (group_go),
     .group_done       (group_done),
     .layer_done       (layer_done),
+    .columns_done     (columns_done),
     .desc_credit      (desc_credit),
     .desc_valid       (desc_valid),
     .desc_group       (desc_group),
@@ -566,8 +568,7 @@ module pea_tile
     .layer_start  (layer_start),
     .word_sent    (tpl_valid),
     .layer_done   (layer_done),
-    .credits_full (credits_full),
-    .idle         (idle),
+    .columns_done (columns_done),
     .issue        (perf_issue),
     .starve       (perf_starve),
     .offer        (perf_offer),

@@ -21,9 +21,9 @@ Number  Draw     Place                        Change
                                               in PE row 0 of column 3
 28      all      ``pea_skid.sv:93``           ``advance`` stuck at 0 as the select of ``next_valid`` in
                                               the west input stage
-29      all      ``pea_perf.sv:222``          ``window_1`` stuck at 1 in the update of ``ROWLAST``
+29      all      ``pea_perf.sv:206``          ``window_1`` stuck at 1 in the update of ``ROWLAST``
 92      control  ``pea_front_end.sv:158``     ``~beat_count[8]`` stuck at 1 in the bank write enable
-99      control  ``pea_perf.sv:81``           ``layer_start`` stuck at 1 in the update of ``opening``
+99      control  ``pea_perf.sv:65``           ``layer_start`` stuck at 1 in the update of ``opening``
 102     control  ``pea_pixel_buffer.sv:175``  ``take && head_first`` stuck at 0 in the update of
                                               ``fill_y``, PE row 1 of column 1
 ======  =======  ===========================  ==========================================================

@@ -105,9 +105,11 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   on the machine's memory limit (runs/column_route.rst section 12).
 - The tile's global route on the present floorplan (run 14) ends at an
   overflow of 32 in the north channel, where the row buses turn into each
-  column's row pins (runs/tile_route.rst section 11.9). A trial of the
-  same floorplan on a copy of the seventh build's LEF, with the template
-  pins placed by hand, ended with none. The tile's detailed route, final
+  column's row pins (runs/tile_route.rst section 11.9). With the row pins
+  spread over the west half of the column's north edge on a copy of its
+  LEF, the global route ends with no overflow, but setup on its
+  parasitics still reads -1,225.3 ps at SS and -903.5 ps at FF, which
+  was not traced. The tile's detailed route, final
   database and sign-off run on the present views are open, as are flat
   timing on the routed levels, the clock arrival script and the tile's
   scan shift simulation. The failures of run 10's sign-off run (setup

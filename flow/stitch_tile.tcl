@@ -90,7 +90,11 @@ proc pin_center {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_order {flops start} {
+# Two walks take turns, one from scan_in and one from scan_out, and the
+# chain is the first walk followed by the second reversed. A single walk
+# from scan_in ended the core chain of run 14 in the north channel, 440 um
+# from its scan_out pin, which its func budget cannot carry.
+proc nearest_order {flops start end} {
   set bins [dict create]
   set index 0
   foreach flop $flops {
@@ -99,9 +103,12 @@ proc nearest_order {flops start} {
     incr index
   }
   set used [lrepeat [llength $flops] 0]
-  lassign $start x y
-  set order {}
-  while {[llength $order] < [llength $flops]} {
+  set walkers [list $start $end]
+  set walks [list {} {}]
+  set taken 0
+  while {$taken < [llength $flops]} {
+    set walker [expr {[llength [lindex $walks 0]] <= [llength [lindex $walks 1]] ? 0 : 1}]
+    lassign [lindex $walkers $walker] x y
     set column [expr {$x / $::bin}]
     set row    [expr {$y / $::bin}]
     set best -1
@@ -131,15 +138,19 @@ proc nearest_order {flops start} {
       }
     }
     lset used $best 1
-    lappend order [lindex $flops $best]
+    incr taken
+    set walk [lindex $walks $walker]
+    lappend walk [lindex $flops $best]
+    lset walks $walker $walk
     lassign [lindex $flops $best] inst x y
+    lset walkers $walker [list $x $y]
   }
-  return $order
+  return [concat [lindex $walks 0] [lreverse [lindex $walks 1]]]
 }
 
 set chains [dict create]
 dict for {chain flops} $members {
-  dict set chains $chain [nearest_order $flops [pin_center "scan_in\[$chain\]"]]
+  dict set chains $chain [nearest_order $flops [pin_center "scan_in\[$chain\]"] [pin_center "scan_out\[$chain\]"]]
 }
 
 # ======================================================================

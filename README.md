@@ -108,8 +108,10 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   column's row pins (runs/tile_route.rst section 11.9). With the row pins
   spread over the west half of the column's north edge on a copy of its
   LEF, the global route ends with no overflow, but setup on its
-  parasitics still reads -1,225.3 ps at SS and -903.5 ps at FF, which
-  was not traced. The tile's detailed route, final
+  parasitics still reads -1,225.3 ps at SS and -903.5 ps at FF. Its
+  worst path ran from the end of the core scan chain, 440 um from its
+  `scan_out` pin, and the stitch of commit `9fca67b` now ends every chain
+  beside its pin; no tile stage after the stitch has run with it. The tile's detailed route, final
   database and sign-off run on the present views are open, as are flat
   timing on the routed levels, the clock arrival script and the tile's
   scan shift simulation. The failures of run 10's sign-off run (setup

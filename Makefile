@@ -40,9 +40,11 @@ GRID_tile   := tile
 # its registers, or farther than LEAF_REACH (um) from the farthest of them,
 # moves into it (flow/cts.tcl); empty moves none. LEAF_SPLIT
 # (um): a leaf whose loads span more is cut (flow/clock_leaves.tcl); empty
-# cuts none; the column's fifth build cut 7 leaves at 60 um and its
-# global route then ended at an overflow of 57 after 30 rounds and 42
-# after 60 at its north edge, where the build without cuts had none.
+# cuts none. The column's fifth build cut 7 leaves at 60 um and its
+# global route then ended at an overflow of 57 at its north edge; with
+# the row pins spread (ninth build on), a cut at 60 um ends it at 0 and
+# takes the worst clock pin slew at global route from 80.8 to 61.2 ps
+# over SS and FF (runs/column_route.rst section 11.10).
 # SLEW_MARGIN
 # (percent) is that of the slew repairs after global route (flow/grt.tcl,
 # flow/hold.tcl). HOLD_MARGIN (ps) replaces that of flow/config.mk where
@@ -54,7 +56,7 @@ LEAF_PULL_column   := 30
 LEAF_REACH_column  := 45
 LEAF_PULL_drain    :=
 LEAF_REACH_drain   :=
-LEAF_SPLIT_column  :=
+LEAF_SPLIT_column  := 60
 LEAF_SPLIT_drain   :=
 SLEW_MARGIN_column := 30
 SLEW_MARGIN_drain  := 10

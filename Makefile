@@ -303,9 +303,11 @@ handoff: $(foreach level,$(LEVELS),$(level)-final $(level)-views) handoff-eco
 
 # The ECO revision copies the drain's final database when it starts, so
 # it is made after the drain and in a make of its own. Its frozen
-# exceptions are listed again from the new netlists.
-handoff-eco: drain-final
-	$(MAKE) eco-final eco-views eco-except
+# exceptions are listed again from the new netlists. The tile's GDS with
+# the revision is streamed from the tile's final DEF, so it waits for the
+# tile as well.
+handoff-eco: drain-final tile-final
+	$(MAKE) eco-final eco-views eco-except eco-tile
 
 # Every level's sign-off run and every own check is made, and the target
 # fails at the end if any of them failed.
@@ -315,6 +317,7 @@ signoff: handoff
 	  signoff run signoff/pea_$$level.toml --out $(BUILD)/signoff/pea_$$level || status=1; \
 	done; \
 	signoff run signoff/pea_drain_eco.toml --out $(BUILD)/signoff/pea_drain_eco || status=1; \
+	signoff run signoff/pea_tile_eco.toml --out $(BUILD)/signoff/pea_tile_eco || status=1; \
 	scripts/passthrough_latency.sh $(BUILD)/pea_tile || status=1; \
 	for level in $(LEVELS); do \
 	  $(OPENROAD) -python -exit scripts/check_targets.py --level pea_$$level --build $(BUILD) \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco.mk
-# Rounding ECO revision of the drain
+# Rounding ECO revision of the drain and the tile
 # ----------------------------------------------------------------------
 
 # Included by the Makefile, whose settings and exports it uses. Nothing
@@ -21,7 +21,8 @@ eco_env = TOP=pea_drain BUILD_DIR=$(BUILD) FLOW_DIR=flow HARD_BLOCKS= \
 eco_openroad = $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: eco-help eco-rtl eco-bench eco-synth eco-copy eco-slack eco-apply eco-route eco-final \
-        eco-timing eco-check eco-chains eco-shift eco-views eco-except signoff-drain-eco
+        eco-timing eco-check eco-chains eco-shift eco-views eco-except signoff-drain-eco \
+        eco-tile signoff-tile-eco
 
 eco-help:
 	@echo "make eco-rtl          patched copy of the RTL in $(ECO_DIR)/rtl"
@@ -39,6 +40,8 @@ eco-help:
 	@echo "make eco-views        LEF, Liberty and SPEF at SS, TT and FF of the revision"
 	@echo "make eco-except       frozen exceptions for the removed cells"
 	@echo "make signoff-drain-eco  sign-off of the ECO revision"
+	@echo "make eco-tile         GDS of the tile with the revision in place of the drain"
+	@echo "make signoff-tile-eco   sign-off of the tile with the revision"
 
 # ======================================================================
 # Patched RTL and bench
@@ -199,3 +202,43 @@ eco-except: $(ECO_LEVEL)/final.odb eco/removed.py
 
 signoff-drain-eco: $(ECO_LEVEL)/final.gds
 	signoff run signoff/pea_drain_eco.toml --out $(BUILD)/signoff/pea_drain_eco -j 2
+
+# ======================================================================
+# Tile with the ECO revision
+# ======================================================================
+
+# The revision keeps the drain's outline and pins, so the tile's routed
+# database serves as it is, and only its GDS is streamed again with the
+# revision's layout in place of the drain's. The recipe stops if the
+# revision's LEF differs from the one the tile was built on or from the
+# drain's hand-off LEF. The partitions' LEFs are given by full path,
+# because KLayout looks for a relative one beside the DEF and otherwise
+# reads the partition as an empty dummy macro.
+ECO_TILE        := $(ECO_DIR)/pea_tile
+ECO_TILE_SOURCE ?= $(BUILD)/pea_tile
+ECO_TILE_LEFS   := $(MACRO_LEFS) $(abspath $(BUILD)/pea_column/abstract/pea_column.lef $(ECO_LEVEL)/views/pea_drain.lef)
+ECO_TILE_GDS    := $(CELL_GDS) $(BUILD)/pea_column/final.gds $(ECO_LEVEL)/final.gds
+
+# The tile's DEF has no rule of its own, so depending on it re-streams
+# after a new tile build without making one. It is taken by wildcard and
+# tested in the recipe, so that a dry run of make handoff goes through
+# before the tile exists. The column's GDS has a rule and is only tested.
+$(ECO_TILE)/final.gds: $(wildcard $(ECO_TILE_SOURCE)/final.def) $(ECO_LEVEL)/final.gds \
+                       $(ECO_LEVEL)/views/pea_drain.lef flow/stream.py
+	@test -f $(ECO_TILE_SOURCE)/final.def || { echo "no $(ECO_TILE_SOURCE)/final.def to stream"; false; }
+	@test -f $(BUILD)/pea_column/final.gds || { echo "no $(BUILD)/pea_column/final.gds to stream"; false; }
+	@for base in $(BUILD)/pea_drain/abstract/pea_drain.lef $(BUILD)/pea_drain/views/pea_drain.lef; do \
+	  diff -q $$base $(ECO_LEVEL)/views/pea_drain.lef > /dev/null || \
+	    { echo "$(ECO_LEVEL)/views/pea_drain.lef differs from $$base"; exit 1; }; \
+	done
+	@echo "pea_tile, ECO: GDS"
+	@mkdir -p $(@D)/logs
+	@MACRO_LEFS="$(ECO_TILE_LEFS)" CELL_GDS="$(ECO_TILE_GDS)" \
+	  $(PYTHON) flow/stream.py $(ECO_TILE_SOURCE)/final.def $@ pea_tile > $(@D)/logs/stream.log 2>&1 || \
+	  { tail -n 20 $(@D)/logs/stream.log; rm -f $@; false; }
+	@tail -n 1 $(@D)/logs/stream.log
+
+eco-tile: $(ECO_TILE)/final.gds
+
+signoff-tile-eco: $(ECO_TILE)/final.gds
+	signoff run signoff/pea_tile_eco.toml --out $(BUILD)/signoff/pea_tile_eco -j 2

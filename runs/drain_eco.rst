@@ -243,7 +243,8 @@ The revision is signed off on its own. Still open:
 - the requantizer's unit bench in ``tests/unit``, which still expects
   truncation and was not run on the patched RTL,
 - the flat timing of the tile and the tile's own sign-off with the ECO
-  revision of the drain, since the tile is not routed.
+  revision of the drain, since the tile is not routed (its configuration
+  and targets are described in ``runs/tile_eco.rst``).
 
 The quotient stage of the base revision keeps 95.8 ps against the 120 ps of
 the specification, and that shortfall stays open for the base revision.

@@ -50,6 +50,7 @@ class LayerSpec:
     table_edit: object = None
     middle_load: list = None
     shared_loads: bool = False
+    shifts: list = None
 
 
 # ----------------------------------------------------------------------
@@ -105,14 +106,30 @@ def fit_scale(sums, target):
     return max(1, min(0xFFFF, scale)), shift
 
 
-def choose_table(rng, run, group, bias_range):
+def fit_scale_at(sums, target, shift):
+    """Scale that maps the 95th percentile of |sum| to target at a given
+    shift."""
+    magnitudes = sorted(abs(total) for total in sums)
+    reference = magnitudes[int(0.95 * (len(magnitudes) - 1))] if magnitudes else 0
+    if reference == 0:
+        return 1
+    return max(1, min(0xFFFF, round(target * (1 << shift) / reference)))
+
+
+def choose_table(rng, run, group, bias_range, shifts=None):
     """One word for each channel, chosen so that the outputs of the
-    layer span the INT8 range and saturate for the largest sums."""
+    layer span the INT8 range and saturate for the largest sums. Given
+    shifts, each channel keeps its own shift and its outputs stay inside
+    the range."""
     table = []
     for group_index, group_sums in enumerate(run.sums):
         for filter_index in range(group):
             sums = [position_sums[filter_index] for position_sums in group_sums]
-            scale, shift = fit_scale(sums, 140)
+            if shifts is None:
+                scale, shift = fit_scale(sums, 140)
+            else:
+                shift = shifts[len(table)]
+                scale = fit_scale_at(sums, 90, shift)
             bias = rng.randint(-bias_range, bias_range)
             table.append(model.scale_word(scale, shift, bias))
     return table
@@ -173,7 +190,7 @@ def build(name, layers, lanes, seed, out_dir):
         if layer.shared_loads:
             tables.append(tables[-1])
         elif layer.table is None:
-            tables.append(choose_table(rng, run, group, layer.bias_range))
+            tables.append(choose_table(rng, run, group, layer.bias_range, layer.shifts))
         else:
             tables.append(layer.table)
         if layer.table_edit:
@@ -422,6 +439,26 @@ def case_template_wait(rng, lanes):
     return [first, second]
 
 
+def case_quick_shifts(rng, lanes):
+    """Sixteen groups of one-beat filters over one pixel, on a template of
+    one word, so that the groups follow each other as fast as the top can
+    start them. Every filter has eight nonzero weights, so filter k of a
+    group goes to column k % 4 and lane k // 4, and the shift of the table
+    steps through 0 to 31 in every column with outputs inside the byte
+    range."""
+    group = model.PE_ROWS * lanes
+    settings = model.Settings(width=1, height=1, kernel3=False, relu=False,
+                              groups=16, tlen=1)
+    filters = [[nonzero_byte(rng, -5, 5) for _ in range(8)]
+               for _ in range(settings.groups * group)]
+    shifts = [(lanes * group_index + filter_index // model.COLUMNS) % 32
+              for group_index in range(settings.groups)
+              for filter_index in range(group)]
+    frames = [random_pixels(rng, 1, 1.0, -3, 3)]
+    return [LayerSpec(settings=settings, template=[model.taps_word(list(range(8)))],
+                      filters=filters, frames=frames, shifts=shifts)]
+
+
 CASES = [
     ("sustained",      case_sustained),
     ("small",          case_small),
@@ -442,6 +479,7 @@ CASES = [
     ("overlap_width",  case_overlap_width),
     ("overlap_kernel", case_overlap_kernel),
     ("template_wait",  case_template_wait),
+    ("quick_shifts",   case_quick_shifts),
 ]
 
 

@@ -698,3 +698,21 @@ def test_estimate_of_an_empty_layer_skips_eight_entries_a_cycle():
     words = 4 * 2
     assert estimate.macs == 0
     assert estimate.cycles <= words + 4
+
+
+def test_quick_shifts_case_steps_every_shift_in_every_column():
+    lanes = model.package_lanes()
+    result = case_result("quick_shifts", lanes)
+    run = result.layers[0]
+    group = 4 * lanes
+    seen = {column: set() for column in range(4)}
+    for group_index, placement in enumerate(run.placements[index:index + group]
+                                            for index in range(0, len(run.placements), group)):
+        for k, (column, lane) in enumerate(placement):
+            assert (column, lane) == (k % 4, k // 4)
+            total = run.sums[group_index][0][k]
+            scale, shift, bias = model.split_scale_word(run.table[group_index * group + k])
+            seen[column].add(shift)
+            if shift <= 16:
+                assert -128 < (total * scale >> shift) + bias < 127
+    assert all(shifts == set(range(32)) for shifts in seen.values())

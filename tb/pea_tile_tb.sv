@@ -1806,10 +1806,14 @@ module pea_tile_tb;
   // sat
   // --------------------------------------------------------------------
 
+  // quick_shifts gives every column each shift from 0 to 31, with its
+  // outputs inside the byte range
   task automatic test_sat(input string name);
     run_case(name);
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("limits");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("quick_shifts");
   endtask
 
   // --------------------------------------------------------------------

@@ -339,7 +339,9 @@ printing benches and the mutated builds are not part of the repository.
 Coverage and gate-level simulation were not run with the new case, and
 neither were the tile's mutant check or the unit testbenches. The bench
 check of the ECO revision (``signoff run signoff/pea_drain_eco.toml --only
-lock,design,bench -j 2``) passed 15 of 15 items with the new case. The
+lock,design,bench -j 2``) passed 15 of 15 items with the new case, and
+the tile's (``signoff run signoff/pea_tile.toml --only lock,design,bench
+-j 2``) 16 of 16. The
 checks of section 12 ran on a machine shared with a column route, so
 their times compare poorly, and most of each bench check is the build.
 

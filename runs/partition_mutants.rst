@@ -341,9 +341,9 @@ neither were the tile's mutant check or the unit testbenches. The bench
 check of the ECO revision (``signoff run signoff/pea_drain_eco.toml --only
 lock,design,bench -j 2``) passed 15 of 15 items with the new case, and
 the tile's (``signoff run signoff/pea_tile.toml --only lock,design,bench
--j 2``) 16 of 16. The
-checks of section 12 ran on a machine shared with a column route, so
-their times compare poorly, and most of each bench check is the build.
+-j 2``) 16 of 16. The checks of section 12 ran on a machine shared with a
+column route, so their times compare poorly, and most of each bench check
+is the build.
 
 Column mutants 19 and 26 stay open (section 10). The difference between
 the reset edges of the specification's section 8.2 and the RTL (section

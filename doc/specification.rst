@@ -483,8 +483,8 @@ Event                                                                    From  `
 =======================================================================  ====  =========  ==============
 Handshake outputs of the domain's ports low, after edge                  fall  3          3
 Top flops cleared, from edge                                             fall  4          4
-Drain flops cleared, from edge                                           fall  6          \-
-Column flops cleared, from edge                                          fall  7          \-
+Drain flops cleared, from edge                                           fall  5          \-
+Column flops cleared, from edge                                          fall  6          \-
 Top flops running, from edge                                             rise  6          6
 ``west_tready``, ``east_pass_tvalid``, ``s_axil_`` may rise, after edge  rise  6          6
 Drain flops running, from edge                                           rise  8          \-

@@ -213,7 +213,8 @@ cleared from edge 4 and running from edge 6 after the release, the drain
 cleared from edge 5 and running from edge 8, and the column cleared from
 edge 6 and running from edge 9. The specification's section 8.2 gives
 edges 6 and 7 for the drain and the column on the fall, one edge later
-than the RTL, while its edges of the release agree. In the reset trials of
+than the RTL, while its edges of the release agree. The specification now
+gives edges 5 and 6, as the RTL does. In the reset trials of
 section 11, each with a reset of three or four edges in the middle of a
 layer, the extra credit came exactly once and met the channel register in
 reset.
@@ -347,5 +348,5 @@ is the build.
 
 Column mutants 19 and 26 stay open (section 10). The difference between
 the reset edges of the specification's section 8.2 and the RTL (section
-9) was not resolved, and neither the specification nor the RTL was
-changed.
+9) was resolved in the specification, whose table now gives the edges of
+the RTL.

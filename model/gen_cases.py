@@ -422,6 +422,61 @@ def case_template_wait(rng, lanes):
     return [first, second]
 
 
+# Activations of the halves case, one a position and the same in every
+# channel. At an effective shift of 1 to 6 they hold exact halves with an
+# even and an odd quotient of either sign, and three quarters with an even
+# quotient, where the round bit and the bit below it are the only ones set.
+HALVES_ACTIVATIONS = [
+    1,   -3,  3,   -1,  2,   -6,  6,   -2,
+    -5,  4,   -12, 12,  -4,  -10, 8,   -24,
+    24,  -8,  -20, 16,  -48, 48,  -16, -40,
+    32,  -96, 96,  -32, -80, 127, -128, 5,
+]
+
+
+def halves_filter(weight_sum):
+    """Sixteen nonzero weights that add up to weight_sum, a power of two
+    from 1 to 1024, so that every filter has the same count."""
+    if weight_sum >= model.CHANNELS:
+        return [weight_sum // model.CHANNELS] * model.CHANNELS
+    weights = [1 if channel % 2 == 0 else -1 for channel in range(model.CHANNELS)]
+    weights[0] += weight_sum
+    return weights
+
+
+def case_halves(rng, lanes):
+    """Sixteen groups of 1 x 1 over an 8 x 4 map, in which each column
+    takes every shift from 0 to 31, one for each filter in turn. The weight
+    sum and the scale of shift n multiply the activations by 2^k, with
+    k = n - 4 from shift 4 to 29 and 25 above, so that shift n rounds them
+    as shift n - k would and the round bit visits every bit of the
+    product."""
+    group = model.PE_ROWS * lanes
+    groups = 16
+    settings = model.Settings(width=8, height=4, kernel3=False, relu=False,
+                              groups=groups, tlen=2)
+    frames = [[[value] * model.CHANNELS for value in HALVES_ACTIVATIONS]]
+
+    scheduler = model.Scheduler(lanes)
+    filters = []
+    table = []
+    for index in range(groups * group):
+        shift = (index // model.COLUMNS) % 32
+        places = 25 if shift > 29 else max(0, shift - 4)
+        weight_places = min(places, 10)
+        weights = halves_filter(1 << weight_places)
+        bias = shift % 5 - 2
+        table.append(model.scale_word(1 << (places - weight_places), shift, bias))
+        filters.append(weights)
+
+        # Equal counts deal filters to the columns in turn
+        column, _ = scheduler.add(weights)
+        if column != index % model.COLUMNS:
+            raise ValueError(f"halves: filter {index} placed in column {column}")
+    return [LayerSpec(settings=settings, template=model.standard_template(False),
+                      filters=filters, frames=frames, table=table)]
+
+
 CASES = [
     ("sustained",      case_sustained),
     ("small",          case_small),
@@ -442,6 +497,7 @@ CASES = [
     ("overlap_width",  case_overlap_width),
     ("overlap_kernel", case_overlap_kernel),
     ("template_wait",  case_template_wait),
+    ("halves",         case_halves),
 ]
 
 

@@ -508,9 +508,9 @@ def test_written_case_reads_back(tmp_path):
 
 
 def test_generator_is_deterministic_and_cases_are_current(tmp_path):
-    subprocess.run([sys.executable, str(GEN_CASES), "--out", str(tmp_path), "small", "sat"],
+    subprocess.run([sys.executable, str(GEN_CASES), "--out", str(tmp_path), "small", "sat", "halves"],
                    check=True, capture_output=True)
-    for name in ("small", "sat"):
+    for name in ("small", "sat", "halves"):
         comparison = filecmp.dircmp(tmp_path / name, CASES / name)
         assert not comparison.diff_files and not comparison.left_only
 
@@ -555,6 +555,39 @@ def test_sat_case_reaches_both_limits_and_exact_halves():
                 if shift and product % (1 << shift) == 1 << (shift - 1):
                     halves.add((product > 0, (product >> shift) & 1))
     assert halves == {(True, 0), (True, 1), (False, 0), (False, 1)}
+
+
+def test_halves_case_rounds_apart_at_every_shift_in_every_column():
+    """The round bit is bit n - 1 of the product and the sticky bits lie
+    below it. Every column must see, at every shift n from 2 to 31, an
+    exact half with an even and with an odd quotient, and at odd n a
+    product whose dropped bits are n - 1 and n - 2 alone with an even
+    quotient."""
+    lanes = model.package_lanes()
+    run = case_result("halves", lanes).layers[0]
+    group = 4 * lanes
+    seen = {column: set() for column in range(4)}
+    for group_index, group_sums in enumerate(run.sums):
+        for position_sums in group_sums:
+            for k, total in enumerate(position_sums):
+                index = group_index * group + k
+                column, _ = run.placements[index]
+                scale, shift, _ = model.split_scale_word(run.table[index])
+                product = total * scale
+                if shift < 2:
+                    continue
+                dropped = product % (1 << shift)
+                odd = (product >> shift) & 1
+                if dropped == 1 << (shift - 1):
+                    seen[column].add(("half", shift, odd))
+                if dropped == 3 << (shift - 2) and not odd:
+                    seen[column].add(("three quarters", shift, 0))
+    for column in range(4):
+        for shift in range(2, 32):
+            assert ("half", shift, 0) in seen[column]
+            assert ("half", shift, 1) in seen[column]
+            if shift % 2:
+                assert ("three quarters", shift, 0) in seen[column]
 
 
 def test_bad_frame_case_drops_a_short_and_a_long_frame():

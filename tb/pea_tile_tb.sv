@@ -1806,10 +1806,14 @@ module pea_tile_tb;
   // sat
   // --------------------------------------------------------------------
 
+  // halves gives every requantizer lane exact halves and three quarters
+  // at odd and even shifts, where the two revisions round apart.
   task automatic test_sat(input string name);
     run_case(name);
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("limits");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("halves");
   endtask
 
   // --------------------------------------------------------------------

@@ -25,7 +25,7 @@ eco_openroad = $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 eco-help:
 	@echo "make eco-rtl          patched copy of the RTL in $(ECO_DIR)/rtl"
-	@echo "make eco-bench        tile bench on the patched copy, rounding expected"
+	@echo "make eco-bench        requantizer and tile benches on the patched copy, rounding expected"
 	@echo "make eco-synth        synthesis of the patched drain"
 	@echo "make eco-copy         fresh copy of the drain's $(ECO_BASE)"
 	@echo "make eco-slack        SS slack at the requantizer's last two stages of the copy"
@@ -54,6 +54,7 @@ $(ECO_DIR)/rtl/.patched: $(RTL_FILES) eco/requant_round.patch
 eco-rtl: $(ECO_DIR)/rtl/.patched
 
 eco-bench: $(ECO_DIR)/rtl/.patched eco/bench.sh
+	tests/unit/run.sh --rtl $(ECO_DIR)/rtl --build $(ECO_DIR)/unit --plusarg +rounding=1 pea_requant_tb
 	THREADS=$(ECO_THREADS) eco/bench.sh $(ECO_DIR)/rtl $(ECO_DIR)/bench
 
 # ======================================================================

@@ -10,16 +10,20 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../.." && pwd)"
 benches="$here"
 build=""
+rtl=""
 limit=120
+plusargs=()
 names=()
 
 usage() {
-  echo "usage: $0 [--root PROJECT] [--benches FOLDER] [--build FOLDER] [--timeout SECONDS] [BENCH ...]"
+  echo "usage: $0 [--root PROJECT] [--rtl FOLDER] [--benches FOLDER] [--build FOLDER] [--timeout SECONDS] [--plusarg +NAME=VALUE] [BENCH ...]"
 }
 
 while (($#)); do
   case "$1" in
     --root)    root="$(cd "$2" && pwd)"; shift 2 ;;
+    --rtl)     rtl="$(cd "$2" && pwd)"; shift 2 ;;
+    --plusarg) plusargs+=("$2"); shift 2 ;;
     --benches) benches="$(cd "$2" && pwd)"; shift 2 ;;
     --build)   build="$2"; shift 2 ;;
     --timeout) limit="$2"; shift 2 ;;
@@ -57,9 +61,17 @@ if ((${#files[@]} == 0)); then
   exit 1
 fi
 
-sources=("$root/rtl/pea_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-  if [[ "$file" != "$root/rtl/pea_pkg.sv" ]]; then
+# --rtl takes the design from another folder, such as the ECO revision's
+# patched copy
+rtl="${rtl:-$root/rtl}"
+if [[ ! -f "$rtl/pea_pkg.sv" ]]; then
+  echo "FAIL unit benches: no pea_pkg.sv in $rtl"
+  exit 1
+fi
+
+sources=("$rtl/pea_pkg.sv")
+for file in "$rtl"/*.sv; do
+  if [[ "$file" != "$rtl/pea_pkg.sv" ]]; then
     sources+=("$file")
   fi
 done
@@ -109,7 +121,7 @@ for index in "${!files[@]}"; do
   fi
 
   status=0
-  timeout "$limit" "$objects/$top" > "$build/$top.log" 2>&1 || status=$?
+  timeout "$limit" "$objects/$top" "${plusargs[@]}" > "$build/$top.log" 2>&1 || status=$?
 
   reason=""
   if ((status == 124)); then

@@ -33,15 +33,27 @@ module pea_requant_tb;
   // Reference
   // ------------------------------------------------------------------
 
+  // +rounding=1 expects the ECO revision's round half to even
+  int rounding = 0;
+
   function automatic logic [7:0] expected(logic [31:0] a, logic [15:0] s,
                                           logic [4:0] n, logic [15:0] b,
                                           logic r);
     longint product;
     longint quotient;
+    longint remainder;
+    longint half;
     longint total;
 
     product  = longint'(signed'(a)) * longint'({48'd0, s});
     quotient = product >>> n;
+    if (rounding != 0 && n != 0) begin
+      remainder = product - (quotient <<< n);
+      half      = longint'(1) <<< (n - 1);
+      if (remainder > half || (remainder == half && quotient[0])) begin
+        quotient++;
+      end
+    end
     total    = quotient + longint'(signed'(b));
     if (total > 127) begin
       total = 127;
@@ -117,6 +129,28 @@ module pea_requant_tb;
       vectors.push_back(make(32'd0, 16'd1, 5'd0, 16'(value), 1'b0));
     end
 
+    // Halves, three quarters and their neighbours at every shift, with
+    // even and odd quotients of both signs. Past shift 28 the scale takes
+    // the upper bits, so that the sum stays within 32 bits.
+    for (int places = 1; places < 32; places++) begin
+      int     unit;
+      longint half;
+      longint remainders [4];
+      unit          = (places > 28) ? places - 28 : 0;
+      half          = longint'(1) <<< (places - 1);
+      remainders[0] = half;
+      remainders[1] = half + (longint'(1) <<< unit);
+      remainders[2] = half - (longint'(1) <<< unit);
+      remainders[3] = half + (half >>> 1);
+      for (int quotient = -2; quotient < 2; quotient++) begin
+        foreach (remainders[index]) begin
+          longint product;
+          product = longint'(quotient) * (longint'(1) <<< places) + remainders[index];
+          vectors.push_back(make(32'(product >>> unit), 16'(1 << unit), 5'(places), 16'h0000, 1'b0));
+        end
+      end
+    end
+
     // Random, with mostly small sums so that results fall inside the range
     for (int index = 0; index < RANDOM; index++) begin
       a = $urandom();
@@ -149,6 +183,12 @@ module pea_requant_tb;
     logic [7:0] want;
     vector_t    vector;
 
+    void'($value$plusargs("rounding=%d", rounding));
+    if (rounding != 0) begin
+      $display("expecting round half to even");
+    end else begin
+      $display("expecting truncation");
+    end
     passed = 0;
     failed = 0;
     sum    = '0;

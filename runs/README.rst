@@ -70,4 +70,5 @@ column_route (ninth)   pea_column  sign-off    14.3     0.0        11.7   0     
 drain_route (65d2a70)  pea_drain   sign-off    10.0     0.0        10.0   0         0      4,953
 tile_route (run 15)    pea_tile    global      -1330.9  -186163.4  -50.1  4                see record
 tile_route (run 16)    pea_tile    global      -1491.0  -201287.0  -18.3  17               see record
+drain_eco (bench)      pea_drain   RTL bench                                               see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

@@ -228,22 +228,135 @@ Cells moved, added, removed        \-              0, 1,278, 514
 
 Each run wrote its figures to ``runs/signoff.csv`` under
 ``pea_drain_eco``. The mutant check caught 90% of the mutants in both
-draws, and one survivor lies in the patch: lane 1's sticky mask
-with bit 0 of the shift inverted (``pea_requant.sv`` line 163), which the
-bench does not tell apart.
+draws. One survivor lay in the patch, and section 7 gives the case that
+now catches it.
 
-7 Not Run and Open
+7 Rounding Cases
+================
+
+7.1 Surviving Mutant
+--------------------
+
+The survivor inverted bit 0 of the shift in one of the 31 comparisons
+``bit_index + 2 <= shift`` that form lane 1's sticky mask (line 163 of the
+patched ``pea_requant.sv``). The comparison of bit ``i`` then differs only
+for odd ``i``. At shift ``i + 1`` it adds the round bit to the sticky bit,
+so an exact half with an even quotient rounds up. At shift ``i + 2`` it
+leaves out bit ``i``, so a product whose dropped bits are the round bit and
+bit ``i`` alone rounds down from an even quotient. At even ``i`` it changes
+no result.
+
+A scratch copy of the patched RTL took the mutation in lane 1 at one bit,
+chosen by a plusarg, and ``eco/bench.sh`` built the tile bench on it. With
+no bit chosen all twelve runs passed. With each odd bit from 1 to 29,
+eleven runs passed and ``test=sat`` failed. Its first wrong line lay in the
+``sat`` case at bits 1 and 3, and in the new ``halves`` case at bits 5 to
+29. The earlier ``test=sat``, which ran ``sat`` and ``limits`` alone,
+therefore missed bits 5 to 29, and the drawn bit is one of them.
+
+7.2 Halves Case
+---------------
+
+``tests/cases/halves`` is written by ``model/gen_cases.py`` (``case_halves``).
+It is one layer of sixteen groups of 1 x 1 over an 8 x 4 map, in which
+every channel of a position holds the same activation. Every filter has
+sixteen nonzero weights, so the scheduler deals the filters to the columns
+in turn and each column, and with it each requantizer lane, takes every
+shift from 0 to 31. The weight sum and the scale of shift ``n`` multiply the
+activations by ``2^k`` (``k = n - 4`` from shift 4 to 29, 25 above), so the
+shift rounds them as shift ``n - k`` would. The 32 activations hold, at
+every shift from 2 to 31 in every lane, exact halves with an even and with
+an odd quotient, and at odd shifts a product that drops the round bit and
+the bit below it alone with an even quotient. The model test
+``test_halves_case_rounds_apart_at_every_shift_in_every_column`` checks
+this, and failed when pointed at the ``sat`` case. The expected lines of
+both revisions come from the model, and 1,460 of the case's 4,096 result
+bytes differ between them.
+
+The design check allows twelve bench runs at most, and every design file
+holds twelve. A thirteenth entry in ``designs/pea_drain_eco.json`` failed it
+(``fail bench/runs: 13 runs (at most 12)``), so ``test_sat`` in
+``tb/pea_tile_tb.sv`` runs ``halves`` after ``sat`` and ``limits``, in both
+revisions and at every level. ``test=sat`` grew from 2,911 to 6,149 edges,
+of which ``halves`` takes 2,877. In the ECO revision's checks of section
+7.3 the twelve runs simulated for 8.3 s before and 9.6 s after, and the
+mutant check took 332 s and 347 s, on a shared machine.
+
+7.3 Runs
+--------
+
+The runs below judged the case. Each configuration was run with ``signoff
+run CONFIG --only lock,design,bench,mutants -j 2``, and the base levels
+without ``mutants``. The mutant counts are of all mutants and of those in
+control logic.
+
+=======================================  ============================  ===============================
+Run                                      RTL                           Result
+=======================================  ============================  ===============================
+``eco/bench.sh``, twelve runs            patched copy                  all pass, ``test=sat`` 6,149
+                                                                       edges
+``eco/bench.sh``, twelve runs            lane 1 mutated at each odd    ``test=sat`` fails alone, on
+                                         bit 1 to 29                   ``halves`` from bit 5 up
+``signoff/pea_drain_eco.toml``, before   patched copy                  27 of 30 and 18 of 20 caught
+``signoff/pea_drain_eco.toml``, after    patched copy                  29 of 30 (96.7%) and 18 of 20
+                                                                       caught
+``signoff/pea_drain.toml``               ``rtl/``                      bench 15 of 15
+``signoff/pea_tile.toml``                ``rtl/``                      bench 16 of 16
+``signoff/pea_column.toml``              ``rtl/``                      bench 15 of 15
+``make eco-bench``                       patched copy                  unit bench and twelve runs pass
+=======================================  ============================  ===============================
+
+The mutant check after the change caught the survivor in ``test=sat``,
+and with it a mutant of lane 3's range check that had also survived:
+
+.. code-block:: text
+
+   caught  test=sat,rounding=1  pea_requant.sv:163: g_requant[1].u_requant.shift_2[0] inverted
+           in '6'(bit_index + 2) <= {1'b0, shift_2}'
+   caught  test=sat,rounding=1  pea_requant.sv:143: g_requant[3].u_requant.differs_above[140]
+           inverted
+   PASS  mutants      2 of 2 items passed, 347 s
+
+The three survivors left lie outside the patch: the descriptor queue's
+``occupied`` bit (``pea_descriptor_queue.sv`` line 97), and the load
+pointer and queue count of the scale registers (``pea_scale_registers.sv``
+lines 125 and 83).
+
+7.4 Requantizer Unit Bench
+--------------------------
+
+``tests/unit/pea_requant/pea_requant_tb.sv`` expects round half to even
+when it is given ``+rounding=1``, and truncation otherwise. It now also
+drives exact halves, three quarters and the products one step either side
+of a half at every shift from 1 to 31, with quotients from -2 to 1.
+``tests/unit/run.sh`` takes the RTL from another folder with ``--rtl`` and
+passes plusargs with ``--plusarg``. ``make eco-bench`` runs the bench on
+``build/eco/rtl`` with ``+rounding=1`` ahead of the tile bench, and CI runs
+it on ``rtl/`` as before. The table below gives its runs.
+
+=====================================  ==================  ==========================
+RTL                                    Expectation         Result
+=====================================  ==================  ==========================
+``rtl/``                               truncation          24,956 vectors pass
+``build/eco/rtl``                      round half to even  24,956 vectors pass
+``rtl/``                               round half to even  fails, 765 misses
+``build/eco/rtl``                      truncation          fails, 765 misses
+patched, one sticky mask bit mutated   round half to even  fails at each odd bit from
+                                                           1 to 29 (4 to 10 misses)
+=====================================  ==================  ==========================
+
+The mutated copy passed at every even bit, which changes no result.
+
+8 Not Run and Open
 ==================
 
-The revision is signed off on its own. Still open:
-
-- a bench case that exposes the surviving sticky mutant (lane 1's mask
-  with bit 0 of the shift inverted, ``pea_requant.sv`` line 163), with
-  exact halves at odd shifts in every lane,
-- the requantizer's unit bench in ``tests/unit``, which still expects
-  truncation and was not run on the patched RTL,
-- the flat timing of the tile and the tile's own sign-off with the ECO
-  revision of the drain, since the tile is not routed.
+The revision is signed off on its own. Its sign-off run of section 6 was
+made with the earlier bench and was not repeated with the ``halves`` case,
+so gate simulation has not run the case on the revision's netlists. Still
+open is the flat timing of the tile and the tile's own sign-off with the
+ECO revision of the drain, since the tile is not routed. CI runs the
+requantizer's unit bench on ``rtl/`` alone, because its run with
+``+rounding=1`` is part of ``make eco-bench``, which CI does not call.
 
 The quotient stage of the base revision keeps 95.8 ps against the 120 ps of
 the specification, and that shortfall stays open for the base revision.

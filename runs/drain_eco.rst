@@ -320,7 +320,13 @@ and with it a mutant of lane 3's range check that had also survived:
 The three survivors left lie outside the patch: the descriptor queue's
 ``occupied`` bit (``pea_descriptor_queue.sv`` line 97), and the load
 pointer and queue count of the scale registers (``pea_scale_registers.sv``
-lines 125 and 83).
+lines 125 and 83). The base drain's mutant check on the same bench
+(``signoff/pea_drain.toml``) caught the same range check mutant in
+``test=sat`` as well. Of the four survivors of ``runs/drain_route.rst``
+section 10 it left 0, 98 and 100, catching 29 of 30 and 18 of 20.
+The column's and the tile's mutant checks on the same bench kept six
+survivors each (column 27 of 30 and 17 of 20, tile 28 of 30 and 16 of 20),
+and the tile's coverage stayed at 99.6% of lines and 99.4% of branches.
 
 7.4 Requantizer Unit Bench
 --------------------------

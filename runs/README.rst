@@ -73,4 +73,5 @@ tile_route (run 16)    pea_tile    global      -1491.0  -201287.0  -18.3  17    
 tile_eco               pea_tile    RTL bench                                               \-
 partition_mutants      pea_column  RTL bench                                               see record
 partition_mutants      pea_drain   RTL bench                                               see record
+drain_eco (bench)      pea_drain   RTL bench                                               see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

@@ -1807,13 +1807,17 @@ module pea_tile_tb;
   // --------------------------------------------------------------------
 
   // quick_shifts gives every column each shift from 0 to 31, with its
-  // outputs inside the byte range
+  // outputs inside the byte range. halves gives every requantizer lane
+  // exact halves and three quarters at odd and even shifts, where the two
+  // revisions round apart.
   task automatic test_sat(input string name);
     run_case(name);
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("limits");
     axil_write(ADDRESS_CTRL, CLEAR);
     run_case("quick_shifts");
+    axil_write(ADDRESS_CTRL, CLEAR);
+    run_case("halves");
   endtask
 
   // --------------------------------------------------------------------

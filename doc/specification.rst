@@ -668,7 +668,10 @@ into 17 um of pins while the row buses of the columns to its east still
 passed overhead, and the channel overflowed there. Inside a column the four PEs are stacked
 north to south, each with its partial-sum buffer against its own logic, and
 the two weight stores sit at mid-height. Every macro's pins, all on its left
-edge, face the logic that uses them. The ``west_`` and ``east_pass_`` pins are
+edge, face the logic that uses them. In the west region the activation banks
+stand against the west edge, and the bitmap banks and the instruction store
+against its east side below the north activation bank, so that the logic under
+the load pins reaches the north channel on every layer. The ``west_`` and ``east_pass_`` pins are
 at the south end of their edges at the same heights and in the same order, the
 result pins in the middle of the east edge, and the load, register, clock and
 reset pins on the north edge above the west region. The scan pins are on the

@@ -54,11 +54,15 @@ if {[llength $banks] != 2} {
 set x [expr {ceil($core_left / $grid_x) * $grid_x}]
 set top_edge $core_top
 set gap 2.16
+set north_bank_y {}
 foreach name $banks {
   set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
   set y [expr {floor(($top_edge - $height) / $grid_y) * $grid_y}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   puts "Activation bank $name at $x $y"
+  if {$north_bank_y eq ""} {
+    set north_bank_y $y
+  }
   set top_edge [expr {$y - $gap}]
 }
 
@@ -66,16 +70,19 @@ foreach name $banks {
 # Instruction store and bitmap banks
 # ======================================================================
 
-# These stand against the east side of the west region, the instruction
-# store at the north end under the load pins, with their pins facing west.
-# The front end and the broadcaster fill the corridor between the two
-# stacks.
-set stacked [concat [macros_of fakeram_256x64] [macros_of fakeram7_256x32]]
+# These stand against the east side of the west region with their pins
+# facing west, the bitmap banks first and the instruction store nearest
+# the south channel. The stack starts below the north bank, so that the
+# corner under the load pins stays open: with the store there, the only
+# way from the corridor into the north channel was M5 and M6 over it,
+# and 32 nets from the broadcaster to column 0's registers detoured 500
+# to 600 um through the south channel in global route (run 16).
+set stacked [concat [macros_of fakeram7_256x32] [macros_of fakeram_256x64]]
 if {[llength $stacked] != 3} {
-  error "expected 1 instruction store and 2 bitmap banks, found [llength $stacked]"
+  error "expected 2 bitmap banks and 1 instruction store, found [llength $stacked]"
 }
 
-set top_edge $core_top
+set top_edge [expr {$north_bank_y - $gap}]
 foreach name $stacked {
   set master [[$block findInst $name] getMaster]
   set width  [ord::dbu_to_microns [$master getWidth]]

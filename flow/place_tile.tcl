@@ -222,6 +222,69 @@ proc unclaimed {name keys} {
   return [lsort -integer -index 1 $members]
 }
 
+# True when every load of the cell is a member, the cell itself, or a
+# cell whose own loads are all members or the cell
+proc feeds_only {cell keys} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {![$load isInputSignal] || $other eq $cell || [dict exists $keys $other]} {
+        continue
+      }
+      foreach next [$other getITerms] {
+        if {![$next isOutputSignal] || [$next getNet] eq "NULL"} {
+          continue
+        }
+        foreach far [[$next getNet] getITerms] {
+          set far_inst [$far getInst]
+          if {[$far isInputSignal] && $far_inst ne $cell && $far_inst ne $other &&
+              ![dict exists $keys $far_inst]} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Cells that feed only an east stage join it, with the key of the member
+# that they feed. Left to the placer, the spare register of the
+# pass-through skid and its multiplexers stood at the west end beside the
+# beat that they take, so the skid's select crossed the tile and back in
+# one cycle (-76.6 ps after placement repair in run 17).
+proc private_fanin {keys} {
+  for {set round 0} {$round < 4} {incr round} {
+    set added [dict create]
+    dict for {inst key} $keys {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set cell [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $keys $cell] || [dict exists $added $cell] ||
+              ![stage_member $cell]} {
+            continue
+          }
+          if {[feeds_only $cell $keys]} {
+            dict set added $cell $key
+          }
+        }
+      }
+    }
+    if {![dict size $added]} {
+      break
+    }
+    set keys [dict merge $keys $added]
+  }
+  return $keys
+}
+
 set packed {}
 set claimed {}
 foreach {name patterns edge} {
@@ -236,8 +299,14 @@ foreach {name patterns edge} {
     set left  $core_left
     set right [expr {$core_left + $west_width}]
   }
+  set keys [stage_keys $patterns]
+  if {$edge eq "east"} {
+    set count [dict size $keys]
+    set keys  [private_fanin $keys]
+    puts "Stage $name: [expr {[dict size $keys] - $count}] cells of private fan-in"
+  }
   lassign [pin_span $patterns] low high
-  pack_stage $name [unclaimed $name [stage_keys $patterns]] \
+  pack_stage $name [unclaimed $name $keys] \
     [ord::microns_to_dbu $left] [ord::microns_to_dbu $right] [$core yMin] [$core yMax] \
     [ord::microns_to_dbu [expr {($low + $high) / 2.0}]] 0
 }

@@ -237,17 +237,23 @@ if {$overflow > 0} {
 # Timing repair
 # ======================================================================
 
-# Slew is repaired with scan_en free, setup in func and hold with scan_en
-# free again. The delay cells are freed for hold as in the tree stage.
+# Slew is repaired with scan_en free, and setup and hold in func, where
+# the QN to SI paths are timed as well. With scan_en free the scan enable
+# paths fail setup everywhere, so hold repair there took them for lost
+# and put delay cells on the ready trunks of the east ports (run 17: setup
+# from -41.6 to -353.2 ps). Setup is repaired once more after hold, and
+# the delay cells are freed for hold as in the tree stage.
 repair_design -slew_margin 10 -cap_margin 10
 stamp "slew repaired"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 stamp "setup repaired"
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 stamp "hold repaired"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+stamp "setup repaired again"
 
 legalize $reports/congestion_repaired.rpt
 
@@ -263,11 +269,11 @@ report_timing_summary
 # ======================================================================
 
 # Legalizing and routing the repaired nets again changes the wires of
-# some clock branches, as in the partitions, so hold is repaired again
-# until it is met at FF, for three rounds at most. The rounds may cost
-# setup. With the east strip fed by two trunk buffers, its input
-# registers were clocked up to 77 ps after the west region's at FF, and
-# hold repair left them at -30.9 ps rather than touch their setup.
+# some clock branches, as in the partitions, so hold is repaired again in
+# func for three rounds at most. The rounds keep setup: allowed to break
+# it, they put 335 ps of delay cells on the path from east_res_tready at
+# SS (run 17), where the hold misses at FF were 30 ps.
+set_case_analysis 0 [get_ports scan_en]
 set rounds 0
 while {$rounds < 3} {
   set worst [sta::time_sta_ui [sta::worst_slack_scene ff min]]
@@ -276,10 +282,11 @@ while {$rounds < 3} {
   }
   incr rounds
   puts "Hold round $rounds: FF hold WNS $worst ps"
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   legalize $reports/congestion_hold.rpt
   report_timing_summary
 }
+unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # ======================================================================

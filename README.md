@@ -138,15 +138,20 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   of the tile has been made with it.
 - The tile's mutants pass with six survivors. None of them changes a
   port or register of the tile, for the reasons in
-  [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed. The
-  partitions' survivors (six in the column, four in the drain) were not
-  traced.
-- One mutant of the drain's ECO patch (the sticky mask of lane 1)
-  survives without a bench case that tells it apart. The requantizer's
-  unit bench still expects truncation (runs/drain_eco.rst). The signed-off
-  base drain keeps 95.8 ps at the quotient stage against the 120 ps kept
-  for the ECO, which the revision did not need, as its rounding bits have
-  cones and registers of their own.
+  [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed.
+  The column's mutants pass with six survivors and the drain's with
+  three. The case `quick_shifts` catches the drain's range check mutant,
+  and the other survivors change no port of the tile, except column
+  mutants 19 and 26, which free a window word one cycle late and change
+  only `PERF_STARVE`. The bench has no cycle-exact check of that counter,
+  so they stay open (runs/partition_mutants.rst).
+- The `halves` case catches the last surviving mutant of the drain's ECO
+  patch, and `make eco-bench` runs the requantizer's unit bench with the
+  revision's rounding (runs/drain_eco.rst section 7). The revision's
+  sign-off run predates that case, so gate simulation has not run it. The
+  signed-off base drain keeps 95.8 ps at the quotient stage against the
+  120 ps kept for the ECO, which the revision did not need, as its
+  rounding bits have cones and registers of their own.
 - The PE column, the drain and the top hold more cells than the plan
   estimated, because of the storage that the skipping selector and the
   four-lane drain need (runs/synth_lanes.rst).
@@ -196,8 +201,12 @@ the GDS and views of every level, and `make signoff` builds every level from
 the RTL, runs the sign-off command on each and then the project's own
 checks, and fails at the end if any of them failed. It takes hours. `make
 eco-final` builds the drain's ECO revision by script on the signed-off
-drain's final database (`make eco-help` lists its steps), and `make
-handoff` and `make signoff` include it.
+drain's final database (`make eco-help` lists its steps), `make eco-tile`
+streams the tile's GDS with that revision in place of the drain, and
+`make signoff-tile-eco` runs the tile revision's sign-off
+(`signoff/pea_tile_eco.toml`). `make handoff` and `make signoff` include
+both. `make eco-bench` runs the requantizer's unit bench with
+`+rounding=1` and the tile bench on the revision's patched RTL.
 
 ## Documents
 

@@ -40,18 +40,20 @@ slew, which is open: 65.9 ps at TT against 60 ps at 8 of 15,649 pins, on
 one register leaf 71 um long (SIGNOFF OPEN, setup +14.3 ps at SS, hold
 +11.7 ps at FF, drop 0.245%; runs/column_route.rst section 11.10).
 
-The tile is not routed on the present floorplan. Run 15 (RTL of commit
-`1a5d5d3`, early views of the column's ninth build) ends global route at
-an overflow of 4, at the west end of column 1's other north pins, where
-run 14 ended at 32 among the row pins. Setup on its global route
-parasitics reads -1,330.9 ps at SS. Run 16, on the hand-off views with the
-scan order of commit `7d849de`, ends at an overflow of 17 at the same place
-and reads -1,491.0 ps. Its worst path crosses from the north channel to
-the west region over a net whose routed wire adds 1,658 ps, so detours of
-the global route, not the scan order, set that figure (runs/tile_route.rst
-section 11.10). The last routed tile, run 10 of
-commit `84fa33d`, failed sign-off (setup -521.4 ps at SS). The figures of
-this section come from the commits named in it.
+The tile is routed but not signed off. Run 17 (RTL of commit `1a5d5d3`,
+hand-off views of the column's ninth build and of the drain, flow of
+commit `a6c9985`) opens the west region's north-west corner to the north
+channel and packs the east skid with its port stage. Its global route
+ends with no overflow in 4.4 min, where run 16 ended at an overflow of
+17, and its detailed route with no violation and no antenna violation.
+Read with its extracted parasitics, it misses setup by 65.2 ps at SS, on
+input paths from `west_tdata`, the two east ready inputs and
+`load_tdata`, and hold by 35.9 ps at FF, on the east ready inputs and on
+registers of the west region into column 0's north registers
+(runs/tile_route.rst section 11.11). No repair of the routed tile and no
+sign-off run of it has been made. The last tile sign-off run, of run 10,
+failed (setup -521.4 ps at SS). The figures of this section come from
+the commits named in it.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -116,21 +118,17 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   column-eco`) is not on its path to the final database; on the seventh
   build its incremental route stopped on DRT-1231 and then on the
   machine's memory limit (runs/column_route.rst section 12).
-- The tile's global route on the present floorplan ends at an overflow of
-  4 (run 15) or 17 (run 16) in the north channel at the west end of column
-  1's other north pins, and setup on its parasitics reads -1,330.9 ps and
-  -1,491.0 ps at SS, where the tree stage reads -160.5 ps and -226.4 ps on
-  placement parasitics (runs/tile_route.rst section 11.10). On run 16
-  the worst path crosses a net whose routed detour adds 1,658 ps, and the
-  global route stage's repair was not run past its overflow stop. The tree stage's own
-  misses lie behind `east_pass_tready`, where hold repair put a 118 ps
-  delay cell on the ready's fanout trunk. The tile's detailed route, final
-  database and sign-off run on the present views are open, as are flat
-  timing on the routed levels, the clock arrival script and the tile's
-  scan shift simulation. The failures of run 10's sign-off run (setup
-  -521.4 ps at SS, slew, hold, port skew, clock slew, DRC on two V8
-  shapes and the nets named like instances) are listed in the pending
-  file against the runs that address them.
+- The routed tile of run 17 misses setup by 65.2 ps at SS and hold by
+  35.9 ps at FF (316 endpoints), with 111 pins over the slew limit with
+  `scan_en` free. The stages on the routed database read the constraints
+  before the parasitics, so their port budgets count from a register 75
+  ps after the mean arrival, and the tile needs a repair stage that reads
+  them again (runs/tile_route.rst section 11.11). The tile's repair,
+  sign-off run, flat timing on the routed levels, clock arrival script
+  and scan shift simulation are open. The failures of run 10's sign-off
+  run (setup -521.4 ps at SS, slew, hold, port skew, clock slew, DRC on
+  two V8 shapes and the nets named like instances) are listed in the
+  pending file against the runs that address them.
 - The paths between `clk` and `axil_clk` are timed with 60 ps of pin
   skew in both directions (`constraints/pea_tile.sdc`). The core reads
   `LAYER` through a `clk` register, so at most 11 gate levels now cross

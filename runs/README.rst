@@ -73,6 +73,7 @@ tile_route (run 16)    pea_tile    global      -1491.0  -201287.0  -18.3  17    
 tile_eco               pea_tile    RTL bench                                               \-
 tile_route (run 17)    pea_tile    global      -46.3    -5539.5    -36.6  0                see record
 tile_route (run 17)    pea_tile    route       -65.2    -11853.0   -35.9  0         0      see record
+column_route (tenth)   pea_column  sign-off    10.5     0.0        6.5    0         0      see record
 partition_mutants      pea_column  RTL bench                                               see record
 partition_mutants      pea_drain   RTL bench                                               see record
 drain_eco (bench)      pea_drain   RTL bench                                               see record

@@ -1,18 +1,18 @@
 name,figure,value
 pea_column,bench_cycles,4496
 pea_column,bench_lane_busy_pct,63.1
-pea_column,cell_area_um2,11225
+pea_column,cell_area_um2,12200.2
 pea_column,core_area_um2,21864.9
 pea_column,die_area_um2,22490.1
 pea_column,excepted_endpoints,0
 pea_column,exceptions,2
-pea_column,hold_slack_ns,0.011707
+pea_column,hold_slack_ns,0.006455
 pea_column,period_ns,0.8888
-pea_column,power_mw,70.0743
-pea_column,setup_slack_ns,0.014331
+pea_column,power_mw,70.1565
+pea_column,setup_slack_ns,0.010461
 pea_column,synth_cells,67209
 pea_column,timed_endpoints,63972
-pea_column,wire_length_um,442664
+pea_column,wire_length_um,424737
 pea_drain,bench_cycles,4496
 pea_drain,bench_lane_busy_pct,63.1
 pea_drain,cell_area_um2,4953.25

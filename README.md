@@ -31,14 +31,15 @@ is routed without violations with a GDS. It is signed off on the RTL of
 commit `65d2a70` (SIGNOFF PASS with its `[frozen]` table, setup +9.9 ps at
 SS, hold +9.9 ps at FF, drop 0.213%; runs/drain_eco.rst).
 
-The PE column's ninth build spreads its row pins over the west half of its
-north edge, moves far clock leaf buffers into their registers and swaps 35
-LVT cells of its last failing paths for SLVT on the routed database
-(commits `cff263e`, `8b14c1c` and `5c77f0d`). It is routed without
-violations with a GDS, and its sign-off run passes every check but clock
-slew, which is open: 65.9 ps at TT against 60 ps at 8 of 15,649 pins, on
-one register leaf 71 um long (SIGNOFF OPEN, setup +14.3 ps at SS, hold
-+11.7 ps at FF, drop 0.245%; runs/column_route.rst section 11.10).
+The PE column's tenth build cuts clock leaves whose registers span more
+than 60 um (commit `4de317a`), on the floorplan of its ninth build (row
+pins spread over the west half of the north edge). It is routed without
+violations with a GDS, and 13 LVT cells of its last failing paths are
+swapped for SLVT on the routed database. Its sign-off run passes every
+check but port skew, which is open: one of 386 port registers lies
+50.1 ps from their mean at SS against 44.4 ps, one buffer behind a cut
+leaf. Clock slew passes at 44.5 ps (SIGNOFF OPEN, setup +10.5 ps at SS,
+hold +6.5 ps at FF, drop 0.245%; runs/column_route.rst section 11.11).
 
 The tile is routed but not signed off. Run 17 (RTL of commit `1a5d5d3`,
 hand-off views of the column's ninth build and of the drain, flow of
@@ -74,14 +75,14 @@ targets (53% for the columns, 54% for the drain), the outline is 541.296 x
 The table below compares the targets with the measured figures. Each figure
 names the run that made it (records in [runs/](runs/README.rst)). The
 drain's figures come from its build with the flow of commit `5979f6e`
-(runs/drain_route.rst section 10), the column's from its ninth build
-(runs/column_route.rst section 11.10), both judged on the RTL of commit
+(runs/drain_route.rst section 10), the column's from its tenth build
+(runs/column_route.rst section 11.11), both judged on the RTL of commit
 `65d2a70`, and the others from the commits that their records name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +14.3 ps (sign-off run, clock slew open); ECO revision of the drain +9.9 ps (sign-off); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +11.7 ps (sign-off run, clock slew open); ECO revision of the drain +9.9 ps (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +10.5 ps (sign-off run, port skew open); ECO revision of the drain +9.9 ps (sign-off); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +6.5 ps (sign-off run, port skew open); ECO revision of the drain +9.9 ps (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% with `LANES` = 2, and 61.7% to 62.8% with `LANES` = 4 over four seeds, each the total of four random instances (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat, also with both banks full (`banks_full`); worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -96,7 +97,7 @@ drain's figures come from its build with the flow of commit `5979f6e`
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
 | SLVT share | at most 28% | 0.3% column, 0.0% drain (final databases); 2.3% tile (placed) | `floorplan_aspect`, `drain_route`, `column_route` |
 | Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.245% (sign-off run); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
-| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 37.2 ps (sign-off run); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 50.1 ps at 1 of 386 registers (sign-off run, open); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
 | Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC (on 47 of 234 windows) and LVS passed (sign-off run); tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
 
@@ -109,12 +110,9 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   lane near 72% at the stated densities, and the lock step of the PE rows
   costs the rest (design review R13 and R14). Dealing rows by cost across
   the whole layer gained 0.4 points and was not kept.
-- The column's ninth build misses the clock slew limit at TT on one
-  register leaf (65.9 ps against 60 ps at 8 pins), whose 19 registers
-  span 71 um. A trial of the cut of long leaves (`LEAF_SPLIT_column` =
-  60) on this build's scan database brought the worst clock pin slew at
-  global route from 80.8 to 61.2 ps over SS and FF, with no overflow; it
-  was not routed (runs/column_route.rst section 11.10). The column's repair stage (`make
+- The column's tenth build misses the port skew limit at one register
+  (50.1 ps against 44.4 ps), which the cut of long leaves put one buffer
+  later (runs/column_route.rst section 11.11). The column's repair stage (`make
   column-eco`) is not on its path to the final database; on the seventh
   build its incremental route stopped on DRT-1231 and then on the
   machine's memory limit (runs/column_route.rst section 12).
@@ -175,7 +173,7 @@ Coverage of the tile bench is measured in CI from RTL freeze on.
 The project's own checks outside CI are `scripts/xprop/run.sh` (four-state
 simulation after reset, which passes), `scripts/scan_shift/scan_shift.py` (a
 pattern through every chain of a routed level, which passes on the drain and
-on the column's ninth build, and on all twelve chains of the routed tile of
+on the column's tenth build, and on all twelve chains of the routed tile of
 run 10; `make eco-shift` runs it on the drain's ECO revision),
 `scripts/flat_timing.sh` (the levels timed together, and two abutted tiles),
 `scripts/clock_arrivals.sh` (clock arrival at the port and partition boundary

@@ -226,9 +226,10 @@ $(BUILD)/pea_%/eco.odb: $(BUILD)/pea_%/eco_placed.odb flow/eco_route.tcl flow/ro
 
 # Setup repair on the routed database by swapping LVT cells of the failing
 # paths for their SLVT twins, which keep size and pins, so nothing moves
-# and no net is routed again.
+# and no net is routed again; then the clock buffers above late port
+# registers, by the same swap (port_balance.tcl).
 $(BUILD)/pea_%/swapped.odb: $(BUILD)/pea_%/routed.odb $(BUILD)/pea_%/routed.spef flow/vt_swap.tcl \
-                            flow/reports.tcl $(STAGE_FILES)
+                            flow/port_balance.tcl flow/reports.tcl $(STAGE_FILES)
 	$(call run_stage,$*,vt_swap,vt_swap)
 
 # The database that the final stage fills: the repaired one where a level

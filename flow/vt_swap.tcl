@@ -97,6 +97,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+source $::env(FLOW_DIR)/port_balance.tcl
 puts "Cells swapped to SLVT: [llength $swapped]"
 
 set handle [open $reports/vt_swap.txt w]

@@ -111,7 +111,8 @@ help:
 	@echo "make LEVEL-grt          global route with timing repair"
 	@echo "make LEVEL-hold         hold repair rounds on the global route"
 	@echo "make LEVEL-route        detailed route"
-	@echo "make LEVEL-eco          slew and hold repair on the routed database, incremental route (column)"
+	@echo "make LEVEL-eco          slew and hold repair on the routed database, incremental route (drain)"
+	@echo "make tile-eco           slew, setup and hold repair of the routed tile, incremental route"
 	@echo "make LEVEL-final        fill, final database, netlist and GDS"
 	@echo "make LEVEL-views        LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC"
 	@echo "make LEVEL-early-views  the same from a partition's hold stage (TILE_VIEWS_FROM=early)"
@@ -241,7 +242,7 @@ $(BUILD)/pea_%/swapped.odb: $(BUILD)/pea_%/routed.odb $(BUILD)/pea_%/routed.spef
 # after the threshold swap of the paths that still miss setup.
 FINAL_INPUT_column := swapped.odb
 FINAL_INPUT_drain  := eco.odb
-FINAL_INPUT_tile   := routed.odb
+FINAL_INPUT_tile   := eco.odb
 
 $(BUILD)/pea_%/final.odb: $(BUILD)/pea_%/$$(FINAL_INPUT_$$*) flow/final.tcl flow/reports.tcl $(STAGE_FILES)
 	$(call run_stage,$*,final,final,FINAL_INPUT=$(FINAL_INPUT_$*))

@@ -4,7 +4,10 @@
 # ----------------------------------------------------------------------
 
 set ::env(CORNERS) {ss ff}
-set ::clock_tree_built 1
+# The port budgets count from the register nearest the mean clock
+# arrival, which is chosen when the constraints are read. They are read
+# without it here and again after the extracted parasitics below.
+set ::clock_tree_built 0
 set stage_input routed.odb
 if {[info exists ::env(FINAL_INPUT)]} {
   set stage_input $::env(FINAL_INPUT)
@@ -51,6 +54,8 @@ write_spef $level_dir/final.spef
 foreach view_corner $corners {
   read_spef -corner $view_corner $level_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set_case_analysis 0 [get_ports scan_en]

@@ -5,7 +5,7 @@
 
 TILE_DIR := $(BUILD)/pea_tile
 
-.PHONY: tile-stitch tile-cts tile-grt tile-route tile-final tile-routed-image tile-ir signoff-tile
+.PHONY: tile-stitch tile-cts tile-grt tile-route tile-eco tile-final tile-routed-image tile-ir signoff-tile
 
 # ======================================================================
 # Partition views
@@ -80,6 +80,13 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/stream.py $(BUILD)/pea_column/
 	  $(PYTHON) flow/stream.py $(TILE_DIR)/final.def $@ pea_tile > $(TILE_DIR)/logs/stream.log 2>&1 || \
 	  { tail -n 20 $(TILE_DIR)/logs/stream.log; rm -f $@; false; }
 
+# Repair on the routed database, with the port budgets counted from the
+# routed tree's mean clock arrival (eco_tile.tcl); the touched nets are
+# routed in detail as in the partitions' repair stage.
+$(TILE_DIR)/eco_placed.odb: $(TILE_DIR)/routed.odb $(TILE_DIR)/routed.spef flow/eco_tile.tcl flow/reports.tcl \
+                            $(STAGE_FILES)
+	$(call run_stage,tile,eco_tile,eco)
+
 tile-stitch: $(TILE_DIR)/stitched.odb
 	@cat $(TILE_DIR)/scan_chains.txt
 tile-cts: $(TILE_DIR)/cts.odb
@@ -87,6 +94,7 @@ tile-cts: $(TILE_DIR)/cts.odb
 tile-grt: $(TILE_DIR)/grt.odb
 	@cat $(TILE_DIR)/reports/grt_slack.rpt
 tile-route: $(TILE_DIR)/routed.odb
+tile-eco: $(TILE_DIR)/eco.odb
 tile-final: $(TILE_DIR)/final.gds
 	@cat $(TILE_DIR)/reports/final_slack.rpt
 

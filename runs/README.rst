@@ -77,4 +77,6 @@ column_route (tenth)   pea_column  sign-off    10.5     0.0        6.5    0     
 partition_mutants      pea_column  RTL bench                                               see record
 partition_mutants      pea_drain   RTL bench                                               see record
 drain_eco (bench)      pea_drain   RTL bench                                               see record
+column_route (11th)    pea_column  sign-off    10.5     0.0        6.5    0         0      see record
+drain_eco (halves)     pea_drain   sign-off    9.9      0.0        9.9              0      5,017
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

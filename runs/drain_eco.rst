@@ -357,10 +357,14 @@ The mutated copy passed at every even bit, which changes no result.
 ==================
 
 The revision is signed off on its own. Its sign-off run of section 6 was
-made with the earlier bench and was not repeated with the ``halves`` case,
-so gate simulation has not run the case on the revision's netlists. Still
-open is the flat timing of the tile and the tile's own sign-off with the
-ECO revision of the drain, since the tile is not routed (its configuration
+made with the earlier bench. It was repeated on the same databases with
+the bench of commit ``d600a92``, whose ``test=sat`` runs the ``limits``,
+``quick_shifts`` and ``halves`` cases after ``sat`` (``signoff run
+signoff/pea_drain_eco.toml -j3 --record``, signoff 1.6d): ``SIGNOFF PASS
+pea_drain_eco: 29 passed``, with gate simulation passing all 24 items
+(twelve runs on the synthesized and twelve on the final netlist) and the
+mutant check passing. Still open are the flat timing of the tile and the
+tile's own sign-off with the ECO revision of the drain (its configuration
 and targets are described in ``runs/tile_eco.rst``). CI runs the
 requantizer's unit bench on ``rtl/`` alone, because its run with
 ``+rounding=1`` is part of ``make eco-bench``, which CI does not call.

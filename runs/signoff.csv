@@ -8,7 +8,7 @@ pea_column,excepted_endpoints,0
 pea_column,exceptions,2
 pea_column,hold_slack_ns,0.006455
 pea_column,period_ns,0.8888
-pea_column,power_mw,70.1565
+pea_column,power_mw,70.1639
 pea_column,setup_slack_ns,0.010461
 pea_column,synth_cells,67209
 pea_column,timed_endpoints,63972

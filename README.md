@@ -31,15 +31,15 @@ is routed without violations with a GDS. It is signed off on the RTL of
 commit `65d2a70` (SIGNOFF PASS with its `[frozen]` table, setup +9.9 ps at
 SS, hold +9.9 ps at FF, drop 0.213%; runs/drain_eco.rst).
 
-The PE column's tenth build cuts clock leaves whose registers span more
-than 60 um (commit `4de317a`), on the floorplan of its ninth build (row
-pins spread over the west half of the north edge). It is routed without
-violations with a GDS, and 13 LVT cells of its last failing paths are
-swapped for SLVT on the routed database. Its sign-off run passes every
-check but port skew, which is open: one of 386 port registers lies
-50.1 ps from their mean at SS against 44.4 ps, one buffer behind a cut
-leaf. Clock slew passes at 44.5 ps (SIGNOFF OPEN, setup +10.5 ps at SS,
-hold +6.5 ps at FF, drop 0.245%; runs/column_route.rst section 11.11).
+The PE column is signed off. Its eleventh build is the tenth (clock
+leaves whose registers span more than 60 um cut, commit `4de317a`, on the
+floorplan of the ninth build) with the threshold swap stage of commit
+`73903f3`: 13 LVT cells of the last failing paths and the 4 clock buffers
+above the latest port registers are swapped for their SLVT twins on the
+routed database, so no cell moves. Its sign-off run on the RTL of commit
+`65d2a70` passes every check in both modes (SIGNOFF PASS, setup +10.5 ps
+at SS, hold +6.5 ps at FF, port skew 36.3 ps against 44.4 ps, clock slew
+44.5 ps, drop 0.245%; runs/column_route.rst section 11.12).
 
 The tile is routed but not signed off. Run 17 (RTL of commit `1a5d5d3`,
 hand-off views of the column's ninth build and of the drain, flow of
@@ -75,14 +75,14 @@ targets (53% for the columns, 54% for the drain), the outline is 541.296 x
 The table below compares the targets with the measured figures. Each figure
 names the run that made it (records in [runs/](runs/README.rst)). The
 drain's figures come from its build with the flow of commit `5979f6e`
-(runs/drain_route.rst section 10), the column's from its tenth build
-(runs/column_route.rst section 11.11), both judged on the RTL of commit
+(runs/drain_route.rst section 10), the column's from its eleventh build
+(runs/column_route.rst section 11.12), both judged on the RTL of commit
 `65d2a70`, and the others from the commits that their records name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +10.5 ps (sign-off run, port skew open); ECO revision of the drain +9.9 ps (sign-off); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +6.5 ps (sign-off run, port skew open); ECO revision of the drain +9.9 ps (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +10.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +6.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% with `LANES` = 2, and 61.7% to 62.8% with `LANES` = 4 over four seeds, each the total of four random instances (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat, also with both banks full (`banks_full`); worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -95,11 +95,11 @@ drain's figures come from its build with the flow of commit `5979f6e`
 | Utilization at floorplan | 53% columns, 54% drain | 53.0%, 53.8%; drain 57% after routing, column 62% after its tree | `floorplan_aspect`, `drain_route`, `column_route` |
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
-| SLVT share | at most 28% | 0.3% column, 0.0% drain (final databases); 2.3% tile (placed) | `floorplan_aspect`, `drain_route`, `column_route` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.245% (sign-off run); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
-| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 50.1 ps at 1 of 386 registers (sign-off run, open); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| SLVT share | at most 28% | 0.3% column (212 cells), 0.0% drain (final databases); 2.3% tile (placed) | `floorplan_aspect`, `drain_route`, `column_route` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.245% (sign-off); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 36.3 ps (sign-off); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC (on 47 of 234 windows) and LVS passed (sign-off run); tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC (on 47 of 234 windows) and LVS passed (sign-off); tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -110,12 +110,10 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   lane near 72% at the stated densities, and the lock step of the PE rows
   costs the rest (design review R13 and R14). Dealing rows by cost across
   the whole layer gained 0.4 points and was not kept.
-- The column's tenth build misses the port skew limit at one register
-  (50.1 ps against 44.4 ps), which the cut of long leaves put one buffer
-  later (runs/column_route.rst section 11.11). The column's repair stage (`make
-  column-eco`) is not on its path to the final database; on the seventh
-  build its incremental route stopped on DRT-1231 and then on the
-  machine's memory limit (runs/column_route.rst section 12).
+- The column's repair stage (`make column-eco`) is not on its path to
+  the final database; on the seventh build its incremental route stopped
+  on DRT-1231 and then on the machine's memory limit
+  (runs/column_route.rst section 12).
 - The routed tile of run 17 misses setup by 65.2 ps at SS and hold by
   35.9 ps at FF (316 endpoints), with 111 pins over the slew limit with
   `scan_en` free. The stages on the routed database read the constraints
@@ -144,8 +142,8 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
 - The `halves` case catches the last surviving mutant of the drain's ECO
   patch, and `make eco-bench` runs the requantizer's unit bench with the
   revision's rounding (runs/drain_eco.rst section 7). The revision's
-  sign-off run predates that case, so gate simulation has not run it. The
-  signed-off base drain keeps 95.8 ps at the quotient stage against the
+  sign-off run was repeated with that case and passes, gate simulation
+  included (runs/drain_eco.rst section 8). The signed-off base drain keeps 95.8 ps at the quotient stage against the
   120 ps kept for the ECO, which the revision did not need, as its
   rounding bits have cones and registers of their own.
 - The PE column, the drain and the top hold more cells than the plan

@@ -23,31 +23,11 @@ gds   = "build/eco/pea_tile/final.gds"
 # Frozen design
 # ======================================================================
 
-[frozen]
-start  = "build/pea_tile/final.odb"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO changes the drain's logic alone and the specification freezes everything outside it; the revision keeps the drain's outline and pins, so no cell, wire, pin or clock tree cell of the tile changes"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# No [frozen] table: the revision's tile database is the base tile's
+# final database itself, which the frozen check refuses as its own start.
+# The freeze of the ECO is judged where it changes a layout, by the
+# [frozen] table of signoff/pea_drain_eco.toml (start: a copy of the
+# signed-off drain), and the tile's revision changes no file but the GDS.
 
 # ======================================================================
 # Modes

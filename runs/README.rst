@@ -79,4 +79,6 @@ partition_mutants      pea_drain   RTL bench                                    
 drain_eco (bench)      pea_drain   RTL bench                                               see record
 column_route (11th)    pea_column  sign-off    10.5     0.0        6.5    0         0      see record
 drain_eco (halves)     pea_drain   sign-off    9.9      0.0        9.9              0      5,017
+tile_route (run 17)    pea_tile    repair      6.3                 -21.1                   see record
+tile_route (run 17)    pea_tile    sign-off    -59.3    -9472.0    -35.8  0                see record
 =====================  ==========  ==========  =======  =========  =====  ========  =====  ===========

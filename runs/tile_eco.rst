@@ -143,9 +143,11 @@ bench was built from ``build/eco/rtl/pea_requant.sv``.
 
 The following was not run or stays open:
 
-- ``make eco-tile`` on the tile's own final DEF, and every check of
-  ``signoff/pea_tile_eco.toml`` beyond lock, design and bench, since the
-  tile is not routed,
+- a sign-off run on a repaired tile: the first full run, on run 17
+  without repair (``runs/tile_route.rst`` section 11.13), fails as the
+  base tile does on slack, clocks, slew, drop and the column's LEF, and
+  passes LVS, gate simulation and RTL; its DRC had not ended when this
+  record was written,
 - the first full run, which must be made with ``--record``, because
   ``runs/signoff.csv`` has no rows for ``pea_tile_eco``,
 - lane busy, which misses its 75% goal at 63.1% as in the base tile,

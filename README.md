@@ -43,18 +43,21 @@ at SS, hold +6.5 ps at FF, port skew 36.3 ps against 44.4 ps, clock slew
 
 The tile is routed but not signed off. Run 17 (RTL of commit `1a5d5d3`,
 hand-off views of the column's ninth build and of the drain, flow of
-commit `a6c9985`) opens the west region's north-west corner to the north
-channel and packs the east skid with its port stage. Its global route
-ends with no overflow in 4.4 min, where run 16 ended at an overflow of
-17, and its detailed route with no violation and no antenna violation.
-Read with its extracted parasitics, it misses setup by 65.2 ps at SS, on
-input paths from `west_tdata`, the two east ready inputs and
-`load_tdata`, and hold by 35.9 ps at FF, on the east ready inputs and on
-registers of the west region into column 0's north registers
-(runs/tile_route.rst section 11.11). No repair of the routed tile and no
-sign-off run of it has been made. The last tile sign-off run, of run 10,
-failed (setup -521.4 ps at SS). The figures of this section come from
-the commits named in it.
+commit `a6c9985`) is routed with no violation and no antenna violation.
+Its first sign-off run, on the routed database without repair (signoff
+1.6d, from commit `d06e6d4`), fails: setup -59.3 ps at SS on input paths
+(439 endpoints), hold -35.8 ps at FF behind the two east ready inputs
+(315 endpoints), port skew 55.4 ps at 2 of 685 port registers, slew at
+111 pins, static drop 4.18% (VSS) against 2.7%, and LVS and the macro
+check on the column, because the tile was built on the ninth build's
+abstract while the column's hand-off views are now the eleventh build's
+(runs/tile_route.rst section 11.13). The repair stage of the routed tile
+(`make tile-eco`, commit `1339646`) reads the constraints again after
+the parasitics and took setup to +6.3 ps at SS and hold to -21.1 ps at
+FF, but its incremental detailed route did not converge (3,850
+violations after eight rounds), so the tile has no repaired database
+(runs/tile_route.rst section 11.12). The figures of this section come
+from the commits named in it.
 
 ![Routed tile](runs/pea_tile_routed.png)
 
@@ -81,8 +84,8 @@ drain's figures come from its build with the flow of commit `5979f6e`
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +10.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -521.4 ps (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
-| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +6.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -31.7 ps (sign-off checks on run 10 with its nets renamed, open) | `drain_route`, `column_route`, `tile_route` |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, no negative slack | drain +10.0 ps (sign-off, extracted); column +10.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -59.3 ps (sign-off run, run 17 without repair, open); +6.3 ps after the repair stage, whose route did not converge | `drain_route`, `column_route`, `tile_route` |
+| Hold at FF | no negative slack | drain +10.0 ps (sign-off); column +6.5 ps (sign-off); ECO revision of the drain +9.9 ps (sign-off); tile -35.8 ps (sign-off run, run 17 without repair, open); -21.1 ps after the repair stage | `drain_route`, `column_route`, `tile_route` |
 | Lane busy on the sustained layer | at least 75% | 63.1% with `LANES` = 2, and 61.7% to 62.8% with `LANES` = 4 over four seeds, each the total of four random instances (open) | `bench_lane_busy`, `bench_dealing` |
 | Pass-through latency | at most 4 cycles | valid after edge n + 2, asserted for every beat, also with both banks full (`banks_full`); worst 2 edges over 1,500 beats | `test=passthrough`, `tile_route` |
 | Selector pick and program counter update | one cycle | one cycle, no multicycle path | RTL, drain and column timing |
@@ -95,11 +98,11 @@ drain's figures come from its build with the flow of commit `5979f6e`
 | Utilization at floorplan | 53% columns, 54% drain | 53.0%, 53.8%; drain 57% after routing, column 62% after its tree | `floorplan_aspect`, `drain_route`, `column_route` |
 | Channels | at most 12 um | 11.664 um and 10.8 um | `floorplan_aspect` |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | drain and column routed on M2 to M6, tile on M2 to M7 | `drain_route`, `column_route`, `tile_route` |
-| SLVT share | at most 28% | 0.3% column (212 cells), 0.0% drain (final databases); 2.3% tile (placed) | `floorplan_aspect`, `drain_route`, `column_route` |
-| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.245% (sign-off); tile 1.301% VDD and 1.443% VSS (sign-off checks on run 10 with its nets renamed) | `drain_route`, `column_route`, `tile_route` |
-| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 36.3 ps (sign-off); tile 121.2 ps at SS, 299 of 685 registers over (sign-off, run 10, open) | `drain_route`, `column_route`, `tile_route` |
+| SLVT share | at most 28% | 0.3% column (212 cells), 0.0% drain (final databases); 1.5% tile (run 17, routed) | `floorplan_aspect`, `drain_route`, `column_route` |
+| Static IR drop | 3% (2.7% top, 0.3% each partition) | drain 0.213% VDD, 0.210% VSS (sign-off); column 0.245% (sign-off); tile 3.97% VDD and 4.18% VSS (sign-off run, run 17, open) | `drain_route`, `column_route`, `tile_route` |
+| Clock skew at port registers | within 44 ps of the mean | drain 12.6 ps (sign-off); column 36.3 ps (sign-off); tile 55.4 ps at SS, 2 of 685 registers over (sign-off run, run 17, open) | `drain_route`, `column_route`, `tile_route` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (tile bench, in CI) | bench coverage run |
-| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC (on 47 of 234 windows) and LVS passed (sign-off); tile: 0 router violations and 0 antenna violations on the routed views, LVS passed (partitions traced to their pins), DRC failed on 2 V8 shapes of the grid (on 308 of 1,540 windows) | `drain_route`, `column_route`, `tile_route` |
+| Routing, DRC, LVS | clean | drain: 0 router violations, DRC passed (on 37 of 182 windows), LVS passed; column: 0 router violations and 0 antenna violations, DRC (on 47 of 234 windows) and LVS passed (sign-off); tile run 17: 0 router violations and 0 antenna violations, DRC failed on rule M4.W.3 at 1,535 places inside the partitions' outlines (on 308 of 1,540 windows), LVS failed on the column cell of the GDS (tenth build streamed) and passed for the ECO revision's GDS (sign-off run, open) | `drain_route`, `column_route`, `tile_route` |
 
 ## Open items
 
@@ -114,22 +117,28 @@ Every miss is listed with its figure in [signoff/pending](signoff/pending).
   the final database; on the seventh build its incremental route stopped
   on DRT-1231 and then on the machine's memory limit
   (runs/column_route.rst section 12).
-- The routed tile of run 17 misses setup by 65.2 ps at SS and hold by
-  35.9 ps at FF (316 endpoints), with 111 pins over the slew limit with
-  `scan_en` free. The stages on the routed database read the constraints
-  before the parasitics, so their port budgets count from a register 75
-  ps after the mean arrival, and the tile needs a repair stage that reads
-  them again (runs/tile_route.rst section 11.11). The tile's repair,
-  sign-off run, flat timing on the routed levels, clock arrival script
-  and scan shift simulation are open. The failures of run 10's sign-off
-  run (setup -521.4 ps at SS, slew, hold, port skew, clock slew, DRC on
-  two V8 shapes and the nets named like instances) are listed in the
-  pending file against the runs that address them.
+- The tile (run 17) is not signed off; every failing item of its sign-off
+  run is listed in the pending file. The next tile run must start from
+  the column's eleventh-build views, since the macro check compares the
+  column's LEF with the one the tile was built on, and it should take the
+  repair of section 11.12 of runs/tile_route.rst before its detailed
+  route: on the routed database, the 1,070 cells of that repair left an
+  incremental route that did not converge. 243 hold endpoints behind the
+  east ready inputs stay short by up to 21.1 ps at FF after the repair,
+  because their hold and setup paths are one path and the capture
+  registers' clocks lie 49 ps after the reference register at FF but
+  only 9 ps at SS. The static drop of 4.18% lies at tile cells in the
+  south and north channels, outside the outermost bump rows; run 10 read
+  1.443% with the same sources, and the cause was not traced. The tile's
+  ECO revision has the same open items. Flat timing on the routed levels,
+  the clock arrival script and the tile's scan shift simulation were not
+  run on run 17.
 - The paths between `clk` and `axil_clk` are timed with 60 ps of pin
   skew in both directions (`constraints/pea_tile.sdc`). The core reads
   `LAYER` through a `clk` register, so at most 11 gate levels now cross
-  between the clocks (runs/tile_route.rst section 11.10). No sign-off run
-  of the tile has been made with it.
+  between the clocks (runs/tile_route.rst section 11.10). The sign-off run
+  of run 17 times them together with that skew; its worst `clk` to
+  `axil_clk` paths at SS in func meet setup by 51.1 ps or more.
 - The tile's mutants pass with six survivors. None of them changes a
   port or register of the tile, for the reasons in
   [runs/tile_mutants.rst](runs/tile_mutants.rst), so they stay listed.
@@ -171,7 +180,7 @@ Coverage of the tile bench is measured in CI from RTL freeze on.
 The project's own checks outside CI are `scripts/xprop/run.sh` (four-state
 simulation after reset, which passes), `scripts/scan_shift/scan_shift.py` (a
 pattern through every chain of a routed level, which passes on the drain and
-on the column's tenth build, and on all twelve chains of the routed tile of
+on the column's eleventh build, and on all twelve chains of the routed tile of
 run 10; `make eco-shift` runs it on the drain's ECO revision),
 `scripts/flat_timing.sh` (the levels timed together, and two abutted tiles),
 `scripts/clock_arrivals.sh` (clock arrival at the port and partition boundary

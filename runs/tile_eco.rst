@@ -146,8 +146,8 @@ The following was not run or stays open:
 - a sign-off run on a repaired tile: the first full run, on run 17
   without repair (``runs/tile_route.rst`` section 11.13), fails as the
   base tile does on slack, clocks, slew, drop and the column's LEF, and
-  passes LVS, gate simulation and RTL; its DRC had not ended when this
-  record was written,
+  passes LVS, gate simulation and RTL; its DRC fails on rule M4.W.3 at
+  the same places as the base tile's,
 - the first full run, which must be made with ``--record``, because
   ``runs/signoff.csv`` has no rows for ``pea_tile_eco``,
 - lane busy, which misses its 75% goal at 63.1% as in the base tile,
